@@ -92,3 +92,9 @@ max = 11000
 [[goal]]
 figure = "bench_background_tile_cycles"
 max = 600
+
+# outline at RTL freeze: four tree units at 53% utilization, channels of at most 12 um
+# and the spine between the columns, 289.278 x 360.720 um (aspect 1.25)
+[[goal]]
+figure = "die_area_um2"
+max = 104400

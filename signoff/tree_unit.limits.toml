@@ -31,3 +31,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# outline at RTL freeze: the tree unit at 53% utilization, 107.136 x 174.420 um
+[[goal]]
+figure = "die_area_um2"
+max = 18700
