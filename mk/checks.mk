@@ -107,6 +107,19 @@ FLAT_TIMING_INPUTS = --tree-netlist $(TREE_UNIT_ECO)/6_final.v --tree-spef $(TRE
 flat-timing: tree_unit-abstract keener_rfc-eco
 	$(PYTHON) scripts/flat_timing.py $(FLAT_TIMING_INPUTS) --out build/checks/flat_timing
 
+# Canned electrical reports stand in for a session, so this needs no build. A
+# slew violator must fail with exit code 1 and name the pin, a report without
+# one of its sections must stop as unreadable (exit code 2), and a clean
+# report must pass.
+FLAT_TIMING_SLEW_MISS = FAIL: func/SS: max slew 358.71 ps at u_tree_3/hold2828/A (limit 320.00 ps)
+.PHONY: flat-timing-bad-input
+flat-timing-bad-input:
+	output=$$($(PYTHON) scripts/flat_timing.py --parse-report tests/cases/flat_timing_slew_violator.rpt); \
+	  code=$$?; echo "$$output"; \
+	  test $$code -eq 1 && echo "$$output" | grep -qxF "$(FLAT_TIMING_SLEW_MISS)"
+	$(PYTHON) scripts/flat_timing.py --parse-report tests/cases/flat_timing_missing_section.rpt; test $$? -eq 2
+	$(PYTHON) scripts/flat_timing.py --parse-report tests/cases/flat_timing_clean.rpt
+
 # IR maps at 1.25 times the workload's power, one per rail and level. The
 # workload's power is the figure of each level's last sign-off run.
 IR_MAP_OUT = build/ir_map

@@ -3,9 +3,11 @@
 
 import argparse
 import os
+import re
 import subprocess
 import sys
 import time
+import tomllib
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -22,14 +24,28 @@ THREADS = 4
 # means a file that doesn't match the rest (a SPEF net or a module not found).
 LIBERTY_WARNING = "Warning 1212:"
 
-# The verdict rests on setup at SS and hold at FF, in both modes.
+# The verdict rests on setup at SS and hold at FF, in both modes, and on
+# slew, capacitance and fanout at every corner that runs.
 SETUP_CORNER = "SS"
 HOLD_CORNER = "FF"
+
+# Sign-off configurations whose [timing] max_slew_ns and max_fanout tighten
+# the Liberty and SDC limits
+SIGNOFF_CONFIGS = ["signoff/keener_rfc.toml", "signoff/tree_unit.toml"]
+
+# report_check_types sections: title, value column and unit kind
+ELECTRICAL = {
+    "max_slew": ("max slew", "Slew", "time"),
+    "max_capacitance": ("max capacitance", "Cap", "capacitance"),
+    "max_fanout": ("max fanout", "Fanout", None),
+}
+NUMBER = r"-?\d+(?:\.\d+)?"
+ROW = re.compile(rf"^(\S+)\s+({NUMBER})\s+({NUMBER})(?:\s+({NUMBER}))?\s+\((MET|VIOLATED)\)$")
 
 SUMMARY_KEYS = [
     "setup_wns_ps", "setup_tns_ps", "setup_violators", "setup_start", "setup_end",
     "hold_wns_ps", "hold_tns_ps", "hold_violators", "hold_start", "hold_end",
-    "max_slew_violations", "max_capacitance_violations", "unannotated",
+    "max_slew_violations", "max_capacitance_violations", "max_fanout_violations", "unannotated",
     "unannotated_names", "unclocked_register_pins", "unconstrained_endpoints",
     "unconstrained_names", "hold_unchecked_endpoints", "seconds",
 ]
@@ -47,7 +63,168 @@ def parse_arguments():
     parser.add_argument("--jobs", type=int, default=4, choices=[1, 2, 4],
                         help="sessions at once; the 4 threads are shared among them")
     parser.add_argument("--sta", default="sta")
+    parser.add_argument("--signoff-config", nargs="+", default=SIGNOFF_CONFIGS,
+                        help="sign-off configurations that give max_slew_ns and max_fanout")
+    parser.add_argument("--parse-report", metavar="REPORT",
+                        help="judge one session's electrical.rpt and run nothing")
     return parser.parse_args()
+
+
+class InputError(Exception):
+    """A file that the check needs can't be read."""
+
+
+def read_electrical_limits(configs):
+    """Take the tightest max_slew_ns and max_fanout of the sign-off files."""
+    limits = {"max_slew_ns": None, "max_fanout": None}
+    pending = [Path(config) for config in configs]
+    seen = set()
+    while pending:
+        path = pending.pop(0)
+        if path in seen:
+            continue
+        seen.add(path)
+        try:
+            data = tomllib.loads(path.read_text())
+        except (OSError, tomllib.TOMLDecodeError) as error:
+            raise InputError(f"cannot read {path}: {error}") from error
+        include = data.get("include", [])
+        pending += [Path(name) for name in ([include] if isinstance(include, str) else include)]
+        for key in limits:
+            value = data.get("timing", {}).get(key)
+            if value is None:
+                continue
+            if not isinstance(value, (int, float)) or value <= 0:
+                raise InputError(f"{path}: [timing] {key} = {value!r} is not a positive number")
+            if limits[key] is None or value < limits[key][0]:
+                limits[key] = (value, str(path))
+    return limits
+
+
+class ReportError(Exception):
+    """An electrical report that can't be read."""
+
+
+def parse_section(kind, lines):
+    """Read one report_check_types section into its rows."""
+    title, column, _ = ELECTRICAL[kind]
+    while lines and not lines[-1].strip():
+        lines = lines[:-1]
+    while lines and not lines[0].strip():
+        lines = lines[1:]
+    if not lines:
+        return []
+    if lines[0].strip() != title:
+        raise ReportError(f"{kind} section starts with {lines[0].strip()!r}, not {title!r}")
+    if len(lines) < 4 or lines[1].strip() or lines[2].split() != ["Pin", "Limit", column, "Slack"] \
+            or set(lines[3].strip()) != {"-"}:
+        raise ReportError(f"{kind} section has no Pin, Limit, {column}, Slack table heading")
+    rows = []
+    for line in lines[4:]:
+        match = ROW.match(line.strip())
+        if not match:
+            raise ReportError(f"{kind} section holds a line that does not parse: {line.strip()!r}")
+        pin, limit, value, _, status = match.groups()
+        rows.append({"pin": pin, "limit": float(limit), "value": float(value), "status": status})
+    return rows
+
+
+def parse_electrical(text, fanout_limited):
+    """Read the electrical report of one session."""
+    header = {}
+    sections = {}
+    current = None
+    ended = False
+    for line in text.splitlines():
+        if ended:
+            if line.strip():
+                raise ReportError(f"text after the end marker: {line.strip()!r}")
+            continue
+        words = line.split()
+        if words[:1] in (["mode"], ["corner"], ["units"]) and current is None:
+            header[words[0]] = words[1:]
+        elif words[:1] == ["section"]:
+            if len(words) != 3 or words[1] not in ELECTRICAL or words[2] not in ("worst", "violators"):
+                raise ReportError(f"unknown section marker {line.strip()!r}")
+            current = (words[1], words[2])
+            if current in sections:
+                raise ReportError(f"section {' '.join(current)} appears twice")
+            sections[current] = []
+        elif words == ["end"]:
+            ended = True
+        elif current is None:
+            if line.strip():
+                raise ReportError(f"text before the first section: {line.strip()!r}")
+        else:
+            sections[current].append(line)
+    if not ended:
+        raise ReportError("the report has no end marker, so it was cut short")
+    if len(header.get("mode", [])) != 1 or len(header.get("corner", [])) != 1:
+        raise ReportError("the report does not name its mode and corner")
+    units = header.get("units", [])
+    if len(units) != 4 or units[0] != "time" or units[2] != "capacitance":
+        raise ReportError("the report does not give its time and capacitance units")
+
+    result = {"mode": header["mode"][0], "corner": header["corner"][0],
+              "units": {"time": units[1], "capacitance": units[3]}}
+    for kind in ELECTRICAL:
+        for part in ("worst", "violators"):
+            if (kind, part) not in sections:
+                raise ReportError(f"section {kind} {part} is missing")
+        worst = parse_section(kind, sections[(kind, "worst")])
+        violators = parse_section(kind, sections[(kind, "violators")])
+        if len(worst) > 1:
+            raise ReportError(f"{kind} worst section lists {len(worst)} pins, not one")
+        if not worst and (kind != "max_fanout" or fanout_limited):
+            raise ReportError(f"{kind} worst section is empty, so no limit applied")
+        if any(row["status"] != "VIOLATED" for row in violators):
+            raise ReportError(f"{kind} violator section lists a pin that is met")
+        if bool(worst and worst[0]["status"] == "VIOLATED") != bool(violators):
+            raise ReportError(f"{kind} worst pin and violator list disagree")
+        result[kind] = {"worst": worst[0] if worst else None, "violators": violators}
+    return result
+
+
+def figure(electrical, kind, value):
+    """Give a value of the report with its unit."""
+    unit = ELECTRICAL[kind][2]
+    if unit is None:
+        return f"{value:g}"
+    return f"{value:.2f} {electrical['units'][unit]}"
+
+
+def electrical_reasons(electrical):
+    """List each slew, capacitance and fanout violator."""
+    name = f"{electrical['mode']}/{electrical['corner']}"
+    reasons = []
+    for kind, (title, _, _) in ELECTRICAL.items():
+        for row in electrical[kind]["violators"]:
+            reasons.append(f"{name}: {title} {figure(electrical, kind, row['value'])} at {row['pin']}"
+                           f" (limit {figure(electrical, kind, row['limit'])})")
+    return reasons
+
+
+def parse_report_only(arguments):
+    """Judge one electrical report, as a session would."""
+    print(f"flat_timing: reading {arguments.parse_report}", flush=True)
+    try:
+        limits = read_electrical_limits(arguments.signoff_config)
+        text = Path(arguments.parse_report).read_text()
+        electrical = parse_electrical(text, limits["max_fanout"] is not None)
+    except (OSError, InputError, ReportError) as error:
+        print(f"flat_timing: ERROR {arguments.parse_report}: {error}")
+        print("flat_timing: FAIL")
+        return 2
+    reasons = electrical_reasons(electrical)
+    for reason in reasons:
+        print(f"FAIL: {reason}")
+    counts = ", ".join(f"{title} {len(electrical[kind]['violators'])}"
+                       for kind, (title, _, _) in ELECTRICAL.items())
+    print(f"flat_timing: violators found: {counts}")
+    if electrical["max_fanout"]["worst"] is None:
+        print("flat_timing: neither Liberty nor the SDC limits fanout")
+    print(f"flat_timing: {'FAIL' if reasons else 'PASS'}")
+    return 1 if reasons else 0
 
 
 def run_session(arguments, mode, corner, threads, outcome):
@@ -55,8 +232,8 @@ def run_session(arguments, mode, corner, threads, outcome):
     folder = Path(arguments.out) / f"{mode}_{corner}"
     folder.mkdir(parents=True, exist_ok=True)
     summary = folder / "summary.txt"
-    if summary.exists():
-        summary.unlink()
+    for stale in (summary, folder / "electrical.rpt"):
+        stale.unlink(missing_ok=True)
     environment = dict(os.environ)
     environment.update({
         "FLAT_MODE": mode,
@@ -66,6 +243,8 @@ def run_session(arguments, mode, corner, threads, outcome):
         "FLAT_TOP_NETLIST": str(Path(arguments.top_netlist).resolve()),
         "FLAT_TOP_SPEF": str(Path(arguments.top_spef).resolve()),
         "FLAT_OUT": str(Path(arguments.out).resolve()),
+        "FLAT_MAX_SLEW_NS": str(arguments.limits["max_slew_ns"][0]) if arguments.limits["max_slew_ns"] else "",
+        "FLAT_MAX_FANOUT": str(arguments.limits["max_fanout"][0]) if arguments.limits["max_fanout"] else "",
     })
     command = [arguments.sta, "-no_init", "-no_splash", "-exit", "-threads", str(threads), str(SCRIPT)]
     started = time.monotonic()
@@ -91,8 +270,15 @@ def run_session(arguments, mode, corner, threads, outcome):
         outcome[(mode, corner)] = {"error": f"{arguments.sta} could not start: {error}"}
         return
     seconds = time.monotonic() - started
-    outcome[(mode, corner)] = read_summary(summary, code, errors, seconds)
-    outcome[(mode, corner)]["warnings"] = warnings
+    result = read_summary(summary, code, errors, seconds)
+    result["warnings"] = warnings
+    if "error" not in result:
+        report = folder / "electrical.rpt"
+        try:
+            result["electrical"] = parse_electrical(report.read_text(), arguments.limits["max_fanout"] is not None)
+        except (OSError, ReportError) as error:
+            result["electrical_error"] = f"{report}: {error}"
+    outcome[(mode, corner)] = result
 
 
 def read_summary(summary, code, errors, seconds):
@@ -158,7 +344,40 @@ def judge(outcome, modes, corners):
         if corner == HOLD_CORNER and result["hold_wns_ps"] < 0:
             reasons.append(f"{name}: hold slack {result['hold_wns_ps']:.2f} ps"
                            f" at {result['hold_end']}")
+        if "electrical_error" in result:
+            reasons.append(f"{name}: electrical report can't be read: {result['electrical_error']}")
+            continue
+        electrical = result["electrical"]
+        for kind, (title, _, _) in ELECTRICAL.items():
+            listed = len(electrical[kind]["violators"])
+            if listed != result[f"{kind}_violations"]:
+                reasons.append(f"{name}: electrical.rpt lists {listed} {title} violators,"
+                               f" sta counts {result[f'{kind}_violations']}")
+        reasons += electrical_reasons(electrical)
     return reasons
+
+
+def count_violators(outcome):
+    """Count the violators of each kind that the verdict rests on."""
+    counts = {"setup": 0, "hold": 0}
+    counts.update({title: 0 for title, _, _ in ELECTRICAL.values()})
+    for (mode, corner), result in outcome.items():
+        if "error" in result:
+            continue
+        if corner == SETUP_CORNER:
+            counts["setup"] += result["setup_violators"]
+        if corner == HOLD_CORNER:
+            counts["hold"] += result["hold_violators"]
+        if "electrical" in result:
+            for kind, (title, _, _) in ELECTRICAL.items():
+                counts[title] += len(result["electrical"][kind]["violators"])
+    return counts
+
+
+def limit_note(limits):
+    """Say which sign-off limits tighten Liberty's."""
+    notes = [f"{key} {entry[0]} from {entry[1]}" for key, entry in limits.items() if entry]
+    return ", ".join(notes) if notes else "nothing (no max_slew_ns or max_fanout in the sign-off files)"
 
 
 def write_report(arguments, outcome, reasons):
@@ -171,9 +390,10 @@ def write_report(arguments, outcome, reasons):
         f"top netlist        {arguments.top_netlist}",
         f"top SPEF           {arguments.top_spef}",
         "SRAM Liberty       fakeram_256x64.lib and fakeram_256x128.lib, typical only, read at every corner and derated by 10%",
+        f"electrical limits  Liberty and the mode's SDC, tightened by {limit_note(arguments.limits)}",
         "",
         f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>10} {'setup viol':>10}"
-        f" {'hold WNS':>9} {'hold TNS':>9} {'hold viol':>9} {'slew':>5} {'cap':>4}"
+        f" {'hold WNS':>9} {'hold TNS':>9} {'hold viol':>9} {'slew':>5} {'cap':>4} {'fanout':>6}"
         f" {'unannotated':>11} {'unconstrained':>13} {'seconds':>7}",
     ]
     for (mode, corner), result in sorted(outcome.items()):
@@ -184,7 +404,8 @@ def write_report(arguments, outcome, reasons):
             f"{mode:6} {corner:6} {result['setup_wns_ps']:10.2f} {result['setup_tns_ps']:10.2f}"
             f" {result['setup_violators']:10d} {result['hold_wns_ps']:9.2f} {result['hold_tns_ps']:9.2f}"
             f" {result['hold_violators']:9d} {result['max_slew_violations']:5d}"
-            f" {result['max_capacitance_violations']:4d} {result['unannotated']:11d}"
+            f" {result['max_capacitance_violations']:4d} {result['max_fanout_violations']:6d}"
+            f" {result['unannotated']:11d}"
             f" {result['unconstrained_endpoints'] + result['unclocked_register_pins']:13d}"
             f" {result['wall_seconds']:7.0f}")
     lines += ["", "Times are in ps. Worst paths:"]
@@ -196,8 +417,20 @@ def write_report(arguments, outcome, reasons):
         if result["hold_unchecked_endpoints"]:
             lines.append(f"{mode}/{corner} {result['hold_unchecked_endpoints']} endpoints have a setup"
                          " path but no hold check (see check_setup.rpt)")
+        for kind, (title, _, _) in ELECTRICAL.items():
+            worst = result.get("electrical", {}).get(kind, {}).get("worst")
+            if worst:
+                lines.append(f"{mode}/{corner} {title} {figure(result['electrical'], kind, worst['value'])}"
+                             f" at {worst['pin']} (limit {figure(result['electrical'], kind, worst['limit'])})")
+    unlimited = [f"{mode}/{corner}" for (mode, corner), result in sorted(outcome.items())
+                 if "electrical" in result and result["electrical"]["max_fanout"]["worst"] is None]
+    if unlimited:
+        lines.append(f"Neither Liberty nor the SDC limits fanout in {', '.join(unlimited)}.")
     lines.append("")
     lines += [f"FAIL: {reason}" for reason in reasons]
+    counts = ", ".join(f"{key} {value}" for key, value in count_violators(outcome).items())
+    lines.append(f"flat_timing: violators found: {counts} (setup at {SETUP_CORNER}, hold at {HOLD_CORNER},"
+                 " the rest at every corner)")
     lines.append(f"flat_timing: {'FAIL' if reasons else 'PASS'}")
     report = Path(arguments.out) / "flat_timing.rpt"
     report.write_text("\n".join(lines) + "\n")
@@ -207,6 +440,16 @@ def write_report(arguments, outcome, reasons):
 def main():
     arguments = parse_arguments()
     os.chdir(ROOT)
+    if arguments.parse_report:
+        return parse_report_only(arguments)
+
+    # Read the sign-off limits
+    try:
+        arguments.limits = read_electrical_limits(arguments.signoff_config)
+    except InputError as error:
+        print(f"flat_timing: ERROR {error}")
+        print("flat_timing: FAIL")
+        return 1
 
     # Check the inputs
     missing = [path for path in (arguments.tree_netlist, arguments.tree_spef,

@@ -218,10 +218,48 @@ foreach {check min_max} {setup max hold min} {
     > $out_dir/$check.rpt
 }
 
-# Count slew and capacitance misses
+# Tighten the electrical limits
+# Liberty and the mode's constraints give the limits. A max_slew_ns or
+# max_fanout in the sign-off limits files is applied on top, since the tree
+# unit's own constraints, which would carry it inside the copies, are not read.
+set max_slew_ns [setting FLAT_MAX_SLEW_NS ""]
+if {$max_slew_ns ne ""} {
+  set max_slew [format %.6g [expr {$max_slew_ns * 1e-9 / [sta::unit_scale time]}]]
+  progress "set_max_transition $max_slew [sta::unit_scale_abbrev_suffix time] on the design"
+  set_max_transition $max_slew [current_design]
+}
+set max_fanout [setting FLAT_MAX_FANOUT ""]
+if {$max_fanout ne ""} {
+  progress "set_max_fanout $max_fanout on the design"
+  set_max_fanout $max_fanout [current_design]
+}
+
+# Report slew, capacitance and fanout
+# Each kind gets a worst-pin section, empty where no limit applies, and a
+# violator section. The markers let the reader tell an empty section from a
+# missing one.
+progress "checking slew, capacitance and fanout"
+set report [open $out_dir/electrical.rpt w]
+puts $report "mode $mode"
+puts $report "corner $corner"
+puts $report "units time [sta::unit_scale_abbrev_suffix time] capacitance [sta::unit_scale_abbrev_suffix capacitance]"
+foreach kind {max_slew max_capacitance max_fanout} {
+  puts $report "section $kind worst"
+  sta::redirect_string_begin
+  report_check_types -$kind -no_line_splits -digits 2
+  puts -nonewline $report [sta::redirect_string_end]
+  puts $report "section $kind violators"
+  sta::redirect_string_begin
+  report_check_types -$kind -violators -max_count 1000000 -no_line_splits -digits 2
+  puts -nonewline $report [sta::redirect_string_end]
+}
+puts $report "end"
+close $report
+
+# Count slew, capacitance and fanout misses
 dict set results max_slew_violations [sta::max_slew_violation_count]
 dict set results max_capacitance_violations [sta::max_capacitance_violation_count]
-report_check_types -max_slew -max_capacitance -violators > $out_dir/electrical.rpt
+dict set results max_fanout_violations [sta::max_fanout_violation_count]
 
 # Collect the counts
 dict set results unannotated [llength $unannotated]
