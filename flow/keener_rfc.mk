@@ -27,11 +27,11 @@ KEENER_RFC_SOURCES = $(KEENER_RFC_ROOT)/signoff/keener_rfc.sources.toml
 	keener_rfc-grt keener_rfc-route keener_rfc-final keener_rfc-bumps \
 	keener_rfc-check keener_rfc-clean
 
-# bump sources for sign-off, from the die outline of this configuration
+# bump sources for sign-off, from the M9 straps that the power grid stage
+# built; that stage stops until they are committed
 keener_rfc-bumps:
-	python3 $(KEENER_RFC_ROOT)/flow/keener_rfc/bump_plan.py \
-		--die $$($(KEENER_RFC_ORFS) --no-print-directory -s print-DIE_AREA | sed -n 's/^DIE_AREA: //p') \
-		--sources $(KEENER_RFC_SOURCES)
+	test -f $(KEENER_RFC_WORK)/objects/asap7/keener_rfc/base/keener_rfc.sources.toml
+	cp $(KEENER_RFC_WORK)/objects/asap7/keener_rfc/base/keener_rfc.sources.toml $(KEENER_RFC_SOURCES)
 
 # flow stages
 keener_rfc-synth: $(KEENER_RFC_TREE_VIEWS)

@@ -56,6 +56,7 @@ export M7_BAND_TRACKS = 16
 export BUMP_PLAN = $(TOP_FLOW_DIR)/bump_plan.py
 export BUMP_SOURCES = $(PROJECT_ROOT)/signoff/keener_rfc.sources.toml
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/post_pdn.tcl
 
 # pins
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/io_pins.tcl
