@@ -154,4 +154,6 @@ ci-tree-place: $(TREE_UNIT_RESULTS)/3_place.odb
 	  --config flow/tree_unit/config.mk
 
 include flow/keener_rfc.mk
+include mk/picture.mk
 include mk/checks.mk
+include mk/handoff.mk

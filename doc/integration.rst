@@ -1,96 +1,530 @@
 KEENER-RFC integration notes
 ============================
 
-KEENER-RFC is delivered as one hard block, ``keener_rfc``, with four copies of
-the hardened partition ``tree_unit`` inside it. This note gives what you need
-to place it in the chip and to close the chip around it. The function, the
-floorplan and the clocks are given in :doc:`plan`, and the ports and registers
-in :doc:`interface`.
+KEENER-RFC is delivered as one hard block, ``keener_rfc``, 289.278 x 360.720 um
+in ASAP7, with four copies of the hardened partition ``tree_unit`` inside it.
+It runs its core at 800 MHz and its register port at 100 MHz, routes its
+signals on M1 to M7, and takes its supply from a bump array on its own M9.
+This note gives what you need to place the block in the chip and to close the
+chip around it. The function, floorplan and clocks are given in :doc:`plan`,
+and the ports and registers in :doc:`interface`.
+
+Every figure below names the run that produced it. Top run 8 is the clean
+build from the frozen RTL, in which the tree unit came out identical to tree
+unit run 7.
 
 Views
 -----
 
-``make handoff`` builds the views of both levels from a clean checkout into
-``build/handoff/``. Every view is written from the routed database of its
-level.
+``make handoff`` writes the views of both levels into ``build/handoff/``. It
+builds whatever is missing first, starts from an empty folder, and fails when
+any of the files below is missing or empty.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Files
-   * - layout
-     - ``keener_rfc.gds``, ``tree_unit.gds``
-   * - abstract
-     - ``keener_rfc.lef``, ``tree_unit.lef``
-   * - timing
-     - ``keener_rfc_{slow,typical,fast}.lib``, ``tree_unit_{slow,typical,fast}.lib``
-   * - netlist
-     - ``keener_rfc.v``, ``tree_unit.v``
-   * - parasitics
-     - ``keener_rfc_{slow,fast}.spef``, ``tree_unit_{slow,fast}.spef``
-   * - constraints
-     - ``keener_rfc_func.sdc``, ``keener_rfc_shift.sdc`` and the tree unit's
-   * - power
-     - the bump and strap plan, and the IR maps of each rail
+   * - File
+     - Content
+     - Corner or mode
+     - Made from
+   * - ``keener_rfc.gds``, ``tree_unit.gds``
+     - layout. The top's GDS contains the tree units.
+     -
+     - top run 8
+   * - ``keener_rfc.lef``, ``tree_unit.lef``
+     - abstract
+     -
+     - top run 8
+   * - ``keener_rfc_slow.lib``, ``tree_unit_slow.lib``
+     - timing model (estimate)
+     - SS, 0.63 V, 100 C
+     - top run 8
+   * - ``keener_rfc_typical.lib``, ``tree_unit_typical.lib``
+     - timing model (estimate)
+     - TT, 0.70 V, 25 C
+     - top run 8
+   * - ``keener_rfc_fast.lib``, ``tree_unit_fast.lib``
+     - timing model (estimate)
+     - FF, 0.77 V, 0 C
+     - top run 8
+   * - ``keener_rfc.v``, ``tree_unit.v``
+     - gate-level netlist
+     -
+     - top run 8
+   * - ``keener_rfc.spef``, ``tree_unit.spef``
+     - parasitics of the routed database, one extraction for every corner
+     -
+     - top run 8
+   * - ``keener_rfc_func.sdc``, ``tree_unit_func.sdc``
+     - constraints
+     - func
+     - this checkout
+   * - ``keener_rfc_shift.sdc``, ``tree_unit_shift.sdc``
+     - constraints
+     - shift
+     - this checkout
+   * - ``keener_rfc.sdc``, ``tree_unit.sdc``
+     - constraints that the func files read
+     -
+     - this checkout
+   * - ``keener_rfc_bumps.csv``
+     - bump name, net, centre and pad size in um
+     -
+     - top run 8
+   * - ``keener_rfc.sources.toml``
+     - source points of the static IR analysis on the M9 straps
+     -
+     - top run 8
 
-Each timing view is written in a session with one corner loaded, because with
-several corners loaded the fast view takes the slow clock-to-output and hides
-hold misses above it. The views are written from an SDC without a driving
-cell on the clock port, because the timing-model writer would count that
-driver into every arc.
+The SRAM Liberty files of the kit give typical timing only, and the same
+figures are used at every corner. Every timing model above therefore rests on
+the typical SRAM model, and its figures are estimates. The layout, abstract,
+netlist and parasitics do not depend on it.
+
+Each timing model is written in an OpenROAD session with one corner loaded,
+because with several corners loaded the fast view takes the slow clock to
+output. The models are written from the final SDC without its
+``set_driving_cell`` lines, because the model writer would count that driver
+into every arc from the input, and your own driver takes its place. The
+models include the block's clock insertion delay in their arcs.
+
+The mode SDCs place each port budget at the register nearest the mean clock
+arrival. They read the sign-off tool's SDC procedures for this
+(``/opt/signoff/sdc.tcl``), so read them where that tool is installed.
+
+``keener_rfc_bumps.csv`` is written by ``scripts/write_bumps.py`` from the die
+outline of the final database, and its first line names it.
 
 Placement and pins
 ------------------
 
-The block is a rectangle with an aspect ratio between 1:1 and 1.3:1. The AXI4
-read port, the register port and the scan port are on the south edge, and
-the label stream on the east edge at mid-height. Place the block with its
-south edge toward the fabric port and its east edge toward the skeletal-fit
-block.
+Place the block with its south edge toward the fabric port and its east edge
+toward the skeletal-fit block. It was built and checked in R0 only. Its
+bumps lie on a 50 um array from (44.639, 30.360) um, so place it with these
+points on your bump array. Its M7 tracks lie at x = 0.016 + 0.064 n um from its
+origin, so place it where these positions fall on your own M7 tracks, or the
+reserved bands below will not meet them.
 
-The block routes its signals on M1 to M7. One third of the M7 tracks, in bands
-of 16 tracks in every 48 across the whole block, carry no shape of the block
-and are free for your global routes across it. M8 and M9 carry the block's
-power grid and nothing else.
+.. list-table::
+   :header-rows: 1
 
-Power
------
+   * - Edge
+     - Layer
+     - Ports
+     - Extent (top run 8)
+   * - south
+     - M5
+     - ``m_axi_*``, ``reg_*``, ``scan_*``, ``test_mode``, ``core_clk``,
+       ``core_rst_n``
+     - 303 pins, x = 108.156 to 181.116 um
+   * - east
+     - M4
+     - ``m_axis_*``
+     - 68 pins, y = 178.812 to 185.244 um
 
-The block expects supply bumps at a 50 um pitch over its whole outline, VDD
-and VSS alternating in a checkerboard, landing on its M9 pads. The bump plan
-(bump centres by rail, pad size, strap layers, widths and pitches) is written
-by ``flow/keener_rfc/bump_plan.py`` from the die outline. Static IR drop is held
-to 1.6% of the supply from the bumps to the tree units' pins and the top's
-cells, and to 0.8% inside each tree unit, at the power of the all-foreground
-workload. That is 3% of 0.7 V at 1.25 times that power.
+The north and west edges have no signal pin. Inside the block the four tree
+units stand in the corners, with the spine of top logic between the two
+columns:
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left (um)
+   * - ``u_tree_0``
+     - R0
+     - (0, 0)
+   * - ``u_tree_1``
+     - MX
+     - (0, 186.276)
+   * - ``u_tree_2``
+     - MY
+     - (182.142, 0)
+   * - ``u_tree_3``
+     - R180
+     - (182.142, 186.276)
+
+The four staging SRAMs stand in the spine's south half, from x = 127.946 to
+161.386 um and y = 8.112 to 177.072 um.
+
+Routes across the block
+-----------------------
+
+One third of the M7 tracks is left to your global routes across the block.
+The block's M7 track grid starts at 0.016 um and steps 0.064 um (4,520
+tracks). In every period of 48 tracks, tracks 16 to 31 are reserved, as set by
+``M7_BAND_PERIOD`` and ``M7_BAND_TRACKS`` in the top's flow settings. Band k
+(k = 0 to 93) therefore holds tracks 48 k + 16 to 48 k + 31, with centres from
+x = 1.040 + 3.072 k to 2.000 + 3.072 k um, and the block draws nothing on M7
+from x = 1.024 + 3.072 k to 2.016 + 3.072 k um over its full height. The 94
+bands hold 1,504 tracks, and no M7 shape of top run 8 lies in one. M7 runs
+north to south, so the bands carry north-south routes only. M8 and M9 carry
+the block's power grid, so no route can cross the block east to west.
+
+Note that ``keener_rfc.lef``, as the flow writes it, obstructs every metal
+layer over the whole block, M7 included. Open the bands above for your router.
+
+Clocks and port budgets
+-----------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Period
-     - Relation
+     - Setup / hold uncertainty
+     - Ports synchronous to it
    * - ``core_clk``
-     - 1.25 ns
-     - the AXI4 and label stream ports are synchronous to it
+     - 1.25 ns (func), 10 ns (shift)
+     - 40 / 10 ps (func), 300 / 10 ps (shift)
+     - AXI4, label stream, chains 0 to 21
    * - ``reg_clk``
-     - 10 ns
-     - asynchronous to ``core_clk``
+     - 10 ns, asynchronous to ``core_clk``
+     - 300 / 10 ps
+     - register port, chain 22
 
-The port budgets count from the mean clock arrival at the block's registers,
-which the timing view states. ``core_rst_n`` is also the reset of the fabric
-port: no read is outstanding across it. Each reset must be held low for 4
-cycles of its own clock with the clock running.
+The budgets below are the delays outside the block, as the mode SDCs give
+them. Each counts from the mean arrival of its clock at the block's registers.
 
-Test
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside, max / min
+     - Load
+   * - ``m_axi_*``
+     - ``core_clk``
+     - 625 / 0 ps
+     - 10 fF on ``m_axi_ar*``, ``m_axi_rready``
+   * - ``m_axis_*``
+     - ``core_clk``
+     - 500 / 0 ps
+     - 5 fF
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
+       ``reg_rdata``, ``reg_ack``
+     - ``reg_clk``
+     - 5 / 0 ns
+     - 10 fF on ``reg_rdata``, ``reg_ack``
+   * - ``scan_in[21:0]``, ``scan_out[21:0]``
+     - ``core_clk``
+     - 625 / 0 ps
+     - 5 fF
+   * - ``scan_in[22]``, ``scan_out[22]``
+     - ``reg_clk``
+     - 625 / 0 ps
+     - 5 fF
+   * - ``scan_en``, ``test_mode``
+     -
+     - held at 0
+     -
+   * - ``core_rst_n``, ``reg_rst_n``
+     -
+     - at most 1,250 ps to every register, hold not checked
+     -
+
+.. list-table:: Scan shift mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside, max / min
+   * - AXI4, label stream, ``scan_in[21:0]``, ``scan_out[21:0]``
+     - ``core_clk``
+     - 5 / 0 ns
+   * - register port, ``scan_in[22]``, ``scan_out[22]``
+     - ``reg_clk``
+     - 5 / 0 ns
+   * - ``scan_en``
+     -
+     - held at 1
+   * - ``test_mode``, ``core_rst_n``, ``reg_rst_n``
+     -
+     - at most 10 ns on every path, hold not checked
+
+Every input is timed with a ``BUFx4_ASAP7_75t_R`` driving it. The mean clock
+arrival and the port skew of each level, from top run 8's sign-off reports
+with extracted parasitics, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and clock
+     - Insertion delay SS / TT / FF
+     - Port skew SS / TT / FF
+     - Port registers
+   * - top, ``core_clk``
+     - 436.4 / 325.6 / 264.0 ps
+     - 19.5 / 19.1 / 20.3 ps
+     - 246
+   * - top, ``reg_clk``
+     - 74.0 / 54.0 / 42.8 ps
+     - 1.5 / 1.4 / 1.4 ps
+     - 73
+   * - tree unit, ``core_clk``
+     - 253.7 / 183.7 / 145.3 ps
+     - 28.0 / 22.9 / 19.5 ps
+     - 245
+
+The insertion delay is the mean arrival at the level's registers, counted
+from its clock pin. Port skew is the largest distance of a port register's
+arrival from that mean. The top's ``core_clk`` tree has 43.7 ps of skew.
+Because the budgets count from the mean arrival, drive ``core_clk`` into the
+block early by its insertion delay against the registers at the far end of
+each interface, as the top does for each tree unit.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are asynchronous and active low. Each must be
+held low for at least 4 cycles of its own clock with that clock running
+(5 ns for ``core_rst_n`` at 800 MHz, 40 ns for ``reg_rst_n``). Assert both at
+power-up. Each asserts its domain at once and is released through a two-flop
+synchronizer two edges of its clock after the pin rises. The top's core logic
+takes one more register stage, so ``m_axi_rready`` rises at the third
+``core_clk`` edge after ``core_rst_n`` rises.
+
+The two resets need no order. A reset of either domain alone is specified in
+:doc:`plan`, and the register port holds any access until the core domain has
+left reset. ``core_rst_n`` is also the reset of the fabric port, because no
+burst is left outstanding across it, so reset your AXI4 port with it.
+
+Scan
 ----
 
-In shift mode hold ``scan_en`` and ``test_mode`` at 1 and run both clocks at
-10 ns. ``test_mode`` also bypasses the reset synchronizers, so ``core_rst_n``
-and ``reg_rst_n`` reset the block directly during test. Chains 0 to 15 lie in
-the tree units, 16 to 21 are the top's ``core_clk`` chains and 22 its
-``reg_clk`` chain. Each chain is at most 1,500 flops long.
+The block has 23 scan chains, each within one clock domain. Chain ``4k + j`` is
+chain ``j`` of ``u_tree_k``. The lengths below were traced by
+``scripts/scan_shift.py`` on top run 8's netlists, which also shifted a random
+pattern through every chain (861 cycles at 10 ns, SCAN SHIFT PASS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Inverted from ``scan_in`` to ``scan_out``
+   * - ``4k``, ``4k + 1``, ``4k + 2`` (k = 0 to 3)
+     - ``core_clk``
+     - 303 each
+     - yes
+   * - ``4k + 3`` (k = 0 to 3)
+     - ``core_clk``
+     - 304 each
+     - no
+   * - 16, 19
+     - ``core_clk``
+     - 660 each
+     - no
+   * - 17, 18, 20, 21
+     - ``core_clk``
+     - 661 each
+     - yes
+   * - 22
+     - ``reg_clk``
+     - 78
+     - no
+
+The six reset synchronizer flops are the only flops on no chain. To shift,
+hold ``scan_en``, ``test_mode``, ``core_rst_n`` and ``reg_rst_n`` at 1, and run
+both clocks at 10 ns. For capture, lower ``scan_en`` and keep
+``test_mode`` at 1. ``test_mode`` holds every clock gate open and bypasses the
+reset synchronizers, so the reset pins act directly. In operation tie
+``scan_en`` and ``test_mode`` to 0.
+
+Power
+-----
+
+The supply bumps form a 50 um array over the whole block, VDD and VSS
+alternating in a checkerboard, each landing on a 16 um pad on the block's M9.
+Bump ``bump_cC_rR`` stands in column C and row R from the south-west corner, and
+is VDD when C + R is even.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps
+     - First bump (um)
+   * - VDD
+     - 18
+     - (44.639, 30.360)
+   * - VSS
+     - 17
+     - (44.639, 80.360)
+
+The array has 5 columns at x = 44.639 + 50 C um and 7 rows at
+y = 30.360 + 50 R um. The tables below give the straps of both levels, with
+the centre of each rail's first strap from the level's origin as built in top
+run 8. The M9 row is the exception.
+
+.. list-table:: Tree unit grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per rail (um)
+     - First VDD / VSS centre (um)
+   * - M1, M2
+     - horizontal rails
+     - 0.018
+     - 0.54
+     - 0.810 / 0.540
+   * - M5
+     - vertical
+     - 0.12
+     - 2.7
+     - 1.032 / 0.840
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - 1.437 / 1.053
+
+The tree unit's M6 straps are its supply pins. Over its SRAMs a second M5
+grid at 2.7 um meets their M4 supply stripes.
+
+.. list-table:: Top grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per rail (um)
+     - First VDD / VSS centre (um)
+   * - M1, M2
+     - horizontal rails
+     - 0.018
+     - 0.54
+     - 0.270 / 0.540
+   * - M5
+     - vertical
+     - 0.12
+     - 2.16
+     - 1.692 / 1.500
+   * - M6
+     - horizontal
+     - 0.288
+     - 4.32
+     - 1.888 / 1.504
+   * - M7
+     - vertical
+     - 0.544
+     - 12.288
+     - 3.056 / 9.200
+   * - M8
+     - horizontal
+     - 2.0
+     - 10.0
+     - 2.860 / 7.860
+   * - M9
+     - vertical
+     - 2.0
+     - 6.25
+     - 5.5765 / 8.7015
+
+The M7 straps stand in the middles of the gaps between the reserved bands.
+The M8 and M9 rows follow the constants of ``flow/keener_rfc/bump_plan.py``.
+The M9 row is that of the present bump plan, which puts eight straps of each
+rail in every bump pitch so that every pad covers two whole straps of its own
+rail. Top run 8 was built with one 6 um strap of each rail under every bump
+column (VDD at x = 40.639 + 50 C um, VSS 8 um further east), and the IR figures
+below rest on those. Over the staging SRAMs a second M5 grid at 1.08 um meets
+their M4 supply stripes, and via stacks join M7 to every tree unit's M6
+straps.
+
+The block expects the following from the chip's grid:
+
+* A bump of the given net on every position of ``keener_rfc_bumps.csv``,
+  landing on the block's M9 pad at that centre.
+* None of your own metal on M8 or M9 over the block, and on M7 only in the
+  reserved bands.
+* 0.7 V at the bumps. The static IR analysis holds the bumps at the supply, so
+  the drop in your package and bumps comes on top of the figures below.
+
+The abstract lists VDD and VSS pins at the ends of the block's M6 and M8
+straps on its edges. The grid analysis fed the block only at its bumps, so
+connect the supplies there. The block draws 118.09 mW in the testbench's
+all-foreground workload (top run 8), 109.5 mW of it in the tree units and
+SRAMs, and so 147.6 mW at 1.25 times that power.
+
+The specification's limit is 3% of 0.7 V (21 mV) at 1.25 times the peak
+workload's power, on the sum of the top's drop (from the bumps to the tree
+units' pins and the top's cells) and the drop inside a tree unit (from its M6
+pins to its cells).
+Static drop is linear in current, so the sign-off figures at the workload's
+power are scaled by 1.25.
+
+.. list-table:: Worst static drop per rail, top run 8
+   :header-rows: 1
+
+   * - Rail
+     - Top, at the workload
+     - Tree unit, at the workload
+     - Sum, at the workload
+     - Sum, at 1.25 times
+     - Limit
+   * - VDD
+     - 6.10 mV (0.871%), at ``u_tree_1``
+     - 1.87 mV (0.267%)
+     - 7.96 mV
+     - 9.96 mV (1.42%)
+     - 21 mV
+   * - VSS
+     - 9.89 mV (1.412%), at ``u_tree_2``
+     - 1.50 mV (0.215%)
+     - 11.39 mV
+     - 14.24 mV (2.03%)
+     - 21 mV
+
+The IR maps of top run 8 (``runs/ir_map_*.png``), drawn by
+``scripts/ir_map.py`` at 1.25 times the workload's power with the typical
+Liberty, read 1.029% (VDD) and 1.669% (VSS) for the top, and 0.445% and 0.229%
+inside a tree unit.
+
+Tree unit inputs
+----------------
+
+Every data input of a tree unit is buffered next to its pin inside the unit,
+and the net from the pin to that buffer is kept from repair, so the unit's hold
+buffers stand behind the buffer. The unit's port budget assumes a
+``BUFx4_ASAP7_75t_R`` next to the pin, as its constraints state:
+
+.. code-block:: tcl
+
+   set data_inputs [all_inputs -no_clocks]
+   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+
+No input transition is set. The clock pin gets the same driver in the func and
+shift SDCs only, because the timing model is written from the base SDC and
+would otherwise count that driver into every arc. The budgets are 500 ps
+(max) and 20 ps (min) outside each input and 500 ps and 0 outside each output
+in func, and 4 ns in place of 500 ps in shift. Every output carries 10 fF.
+
+The top drives every unit input from a ``BUFx4_ASAP7_75t_R`` placed 3 um from
+the unit's pin toward the spine. A net that several units share gets one such
+buffer for each unit, and repair leaves the buffer and the net to the pin
+alone. Inputs tied to a constant get no buffer. If you place ``tree_unit``
+elsewhere, drive its inputs the same way.
+
+What was not checked
+--------------------
+
+* SRAM timing. The kit's SRAM model is typical only, so every timing model and
+  every timing figure of both levels is an estimate. Sign-off derates the
+  SRAM cells by 10% instead of 5% for this.
+* The block is not signed off. The top's sign-off in top run 8 left the M9
+  maximum width rule (M9.W.5) open at the 6 um straps, with 10 markers.
+* The unit input buffers and the BUFx4 unit drivers described above came after
+  top run 8. In top run 8's netlists the hold buffers of a unit hang directly
+  on its input ports, and flat timing found 358.7 ps of slew at SS (limit
+  320 ps) at ``u_tree_3/hold2828/A``.
+* The top's abstract and timing models were written from top run 8's database
+  by ``make handoff`` and were not read by any sign-off check. The tree unit's
+  were read by the top's sign-off.
+* The M7 bands are open in the block's layout but closed in its abstract, as
+  noted above.
+* Orientations other than R0 were not built or checked.
+* The IR analysis assumes ideal supplies at the bump points.

@@ -44,35 +44,8 @@ ci-tree-views: ci-tree-place
 
 # everything that CI runs
 .PHONY: ci
-ci: model-test xcheck ir-map-bad-input function-tree_unit function-keener_rfc early-tree_unit early-keener_rfc
+ci: model-test xcheck ir-map-bad-input flat-timing-bad-input bump-plan-bad-input function-tree_unit function-keener_rfc early-tree_unit early-keener_rfc
 	@echo "ci: every check passed"
-
-# hand-off views of both levels
-HANDOFF = build/handoff
-TREE_UNIT_CORNERS = slow typical fast
-
-.PHONY: keener_rfc-abstract handoff
-keener_rfc-abstract: keener_rfc-eco
-	$(KEENER_RFC_ECO_ORFS) -j1 do-generate_abstract CORNERS=slow
-	$(KEENER_RFC_ECO_ORFS) -j1 do-generate_abstract CORNERS=fast
-	$(KEENER_RFC_ECO_ORFS) -j1 do-generate_abstract CORNERS=typical
-
-handoff: tree_unit-abstract keener_rfc-abstract
-	mkdir -p $(HANDOFF)
-	cp $(TREE_UNIT_ECO)/6_final.gds $(HANDOFF)/tree_unit.gds
-	cp $(TREE_UNIT_ECO)/6_final.v $(HANDOFF)/tree_unit.v
-	cp $(TREE_UNIT_ECO)/6_final.spef $(HANDOFF)/tree_unit.spef
-	cp $(TREE_UNIT_ECO)/tree_unit.lef $(HANDOFF)/tree_unit.lef
-	for corner in $(TREE_UNIT_CORNERS); do cp $(TREE_UNIT_ECO)/tree_unit_$$corner.lib $(HANDOFF)/; done
-	cp constraints/tree_unit_func.sdc constraints/tree_unit_shift.sdc $(HANDOFF)/
-	cp $(KEENER_RFC_ECO)/6_final.gds $(HANDOFF)/keener_rfc.gds
-	cp $(KEENER_RFC_ECO)/6_final.v $(HANDOFF)/keener_rfc.v
-	cp $(KEENER_RFC_ECO)/6_final.spef $(HANDOFF)/keener_rfc.spef
-	cp $(KEENER_RFC_ECO)/keener_rfc.lef $(HANDOFF)/keener_rfc.lef
-	for corner in $(TREE_UNIT_CORNERS); do cp $(KEENER_RFC_ECO)/keener_rfc_$$corner.lib $(HANDOFF)/; done
-	cp constraints/keener_rfc_func.sdc constraints/keener_rfc_shift.sdc $(HANDOFF)/
-	cp signoff/keener_rfc.sources.toml $(HANDOFF)/bump_plan.toml
-	@echo "handoff: views in $(HANDOFF)"
 
 # every level to GDS, then the sign-off command and the own scripts; run
 # with make -k so that one failure does not hide the next
@@ -138,6 +111,15 @@ ir-map-keener_rfc: tree_unit-abstract keener_rfc-eco
 	  --workload-mw $(call signoff_power,keener_rfc) \
 	  --macro-lib $(TREE_UNIT_ECO)/tree_unit_typical.lib --macro-mw tree_unit=$(call signoff_power,tree_unit) \
 	  --sources $(KEENER_RFC_SOURCES) --out $(IR_MAP_OUT)/keener_rfc
+
+# A pad with no strap of its rail under it must stop the bump plan.
+.PHONY: bump-plan-bad-input
+bump-plan-bad-input:
+	mkdir -p build/checks
+	output=$$($(PYTHON) flow/keener_rfc/bump_plan.py --die 0 0 289.278 360.720 \
+	  --straps tests/cases/m9_straps_gap.csv --sources build/checks/bump_plan_gap.toml 2>&1); \
+	  code=$$?; echo "$$output"; \
+	  test $$code -eq 1 && echo "$$output" | grep -q "error: no VDD strap on M9 under the pad at (44.639, 30.360)"
 
 # A sources file without VSS bumps must stop the script with an input error
 # (exit code 2) before OpenROAD starts, so this needs no build.

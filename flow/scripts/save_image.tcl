@@ -1,16 +1,63 @@
 # Layout picture of a database
 
-# IMAGE_ODB and IMAGE_PNG name the database and the picture, which shows the
-# SRAMs and the standard cells without taps.
 read_db $::env(IMAGE_ODB)
-gui::clear_selections
+set block [ord::get_db_block]
+
+# Show cells, macros and pin markers
 gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Misc/Highlight selected" visible true
+gui::set_display_controls "Misc/Labels" visible true
 
-# Give the area, since a session that never showed a window has no view size.
-set die [[ord::get_db_block] getDieArea]
-set area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
-  [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-save_image -area $area -width 420 [file normalize $::env(IMAGE_PNG)]
+# Hide routing and the power grid
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Shape Types/Special Routing/*" visible false
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Layers/M8" visible false
+gui::set_display_controls "Layers/M9" visible false
+
+# Colour the logic cells, SRAMs and tree units
+# A standard cell is smaller than one pixel at this width and the viewer
+# leaves it out, so every logic cell is drawn as a highlight instead.
+set cell_count 0
+set sram_count 0
+set unit_count 0
+gui::clear_highlights -1
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set centre [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  if {[$master getType] eq "CORE"} {
+    gui::highlight_inst [$inst getName] 0
+    incr cell_count
+  } elseif {[$master getName] eq "tree_unit"} {
+    gui::highlight_inst [$inst getName] 7
+    add_label -position $centre -anchor center -color white -size 20 [$inst getName]
+    incr unit_count
+  } elseif {[$master isBlock]} {
+    gui::highlight_inst [$inst getName] 1
+    if {[regexp {\[(\d+)\\?\]} [$inst getName] -> index]} {
+      add_label -position $centre -anchor center -color black -size 12 $index
+    }
+    incr sram_count
+  }
+}
+puts "save_image: $cell_count logic cells, $sram_count SRAMs, $unit_count tree units"
+
+# Frame the die with room for the pin markers
+set margin 12
+set die [$block getDieArea]
+set area [list \
+  [expr {[ord::dbu_to_microns [$die xMin]] - $margin}] \
+  [expr {[ord::dbu_to_microns [$die yMin]] - $margin}] \
+  [expr {[ord::dbu_to_microns [$die xMax]] + $margin}] \
+  [expr {[ord::dbu_to_microns [$die yMax]] + $margin}]]
+set picture [file normalize $::env(IMAGE_PNG)]
+save_image -area $area -width 700 $picture
+puts "save_image: wrote $picture"
