@@ -18,7 +18,8 @@ Views
 
 ``make handoff`` writes the views of both levels into ``build/handoff/``. It
 builds whatever is missing first, starts from an empty folder, and fails when
-any of the files below is missing or empty.
+any of the files below is missing or empty, or when one of the checks
+described below fails.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +33,11 @@ any of the files below is missing or empty.
      -
      - top run 8
    * - ``keener_rfc.lef``, ``tree_unit.lef``
-     - abstract
+     - abstract. The top's leaves the reserved M7 bands open.
+     -
+     - top run 8
+   * - ``keener_rfc_m7_bands.csv``
+     - the M7 openings of the top's abstract, one line per band
      -
      - top run 8
    * - ``keener_rfc_slow.lib``, ``tree_unit_slow.lib``
@@ -56,17 +61,13 @@ any of the files below is missing or empty.
      -
      - top run 8
    * - ``keener_rfc_func.sdc``, ``tree_unit_func.sdc``
-     - constraints
+     - constraints, self-contained
      - func
-     - this checkout
+     - top run 8 and this checkout's SDCs
    * - ``keener_rfc_shift.sdc``, ``tree_unit_shift.sdc``
-     - constraints
+     - constraints, self-contained
      - shift
-     - this checkout
-   * - ``keener_rfc.sdc``, ``tree_unit.sdc``
-     - constraints that the func files read
-     -
-     - this checkout
+     - top run 8 and this checkout's SDCs
    * - ``keener_rfc_bumps.csv``
      - bump name, net, centre and pad size in um
      -
@@ -88,9 +89,42 @@ output. The models are written from the final SDC without its
 into every arc from the input, and your own driver takes its place. The
 models include the block's clock insertion delay in their arcs.
 
-The mode SDCs place each port budget at the register nearest the mean clock
-arrival. They read the sign-off tool's SDC procedures for this
-(``/opt/signoff/sdc.tcl``), so read them where that tool is installed.
+The mode SDCs in ``constraints/`` place each port budget at the register
+nearest the mean clock arrival, with procedures that only the sign-off tool
+provides. The hand-off SDCs are therefore written by
+``scripts/write_mode_sdc.tcl`` from what the timer holds after reading them.
+It reads the level's final database, its SPEF and the SS Liberty files (for
+the top, with the tree unit's slow view), then the mode's SDC, and writes the
+result with ``write_sdc``. Each port budget then names its register clock pin
+with ``-reference_pin``, so the files need no other file, but they only fit
+the netlist of the same build. Times are in ps and capacitances in fF, as the
+``set_units`` line at the top of each file states. The reference registers
+were chosen at SS. Sign-off chooses them again at every corner, so at TT and
+FF your figures can differ slightly from those of sign-off.
+
+``make handoff`` reads every written SDC back in a new session, which neither
+sources a file nor has the sign-off tool's procedures, and fails unless the
+worst setup and hold slack at SS equal those of its source. In top run 8 they
+were equal for every file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Setup slack at SS
+     - Hold slack at SS
+   * - ``tree_unit_func.sdc``
+     - 293.979 ps
+     - 16.179 ps
+   * - ``tree_unit_shift.sdc``
+     - 5,285.631 ps
+     - 17.964 ps
+   * - ``keener_rfc_func.sdc``
+     - 9.457 ps
+     - 20.021 ps
+   * - ``keener_rfc_shift.sdc``
+     - 471.569 ps
+     - 20.021 ps
 
 ``keener_rfc_bumps.csv`` is written by ``scripts/write_bumps.py`` from the die
 outline of the final database, and its first line names it.
@@ -162,8 +196,23 @@ bands hold 1,504 tracks, and no M7 shape of top run 8 lies in one. M7 runs
 north to south, so the bands carry north-south routes only. M8 and M9 carry
 the block's power grid, so no route can cross the block east to west.
 
-Note that ``keener_rfc.lef``, as the flow writes it, obstructs every metal
-layer over the whole block, M7 included. Open the bands above for your router.
+``keener_rfc.lef`` obstructs every metal layer over the whole block except
+these bands on M7. The flow's own abstract covers all of M7, so
+``make handoff`` cuts the bands out of it. ``scripts/m7_bands.tcl`` derives
+them from the M7 track grid of the final database and writes
+``keener_rfc_m7_bands.csv`` (each band's first and last track and the x range
+of its opening), and ``scripts/open_m7_bands.py`` replaces the M7 obstruction
+with the outline less the bands. Each opening reaches one minimum
+spacing (0.032 um) past the wires of its outer tracks, from
+x = 0.992 + 3.072 k to 2.048 + 3.072 k um. The M7 obstruction states
+``DESIGNRULEWIDTH 0.032``, so that your router keeps the minimum spacing from
+it and a route fits on every band track. Without it, the wide-metal spacing of
+0.072 um would leave only the 14 inner tracks of each band.
+
+The hand-off fails if any M7 shape of the block lies in an opening, or if a
+shape wider than 0.032 um comes within 0.072 um of a band's wires. It also
+fails if the written abstract obstructs any part of a band over the block's
+height, or leaves any other part of the outline open on M7.
 
 Clocks and port budgets
 -----------------------
@@ -524,7 +573,8 @@ What was not checked
 * The top's abstract and timing models were written from top run 8's database
   by ``make handoff`` and were not read by any sign-off check. The tree unit's
   were read by the top's sign-off.
-* The M7 bands are open in the block's layout but closed in its abstract, as
-  noted above.
+* No chip-level route was tried through the bands of the top's abstract. The
+  abstract was read back by OpenROAD, which found 95 M7 obstructions, each
+  with a design rule width of 0.032 um.
 * Orientations other than R0 were not built or checked.
 * The IR analysis assumes ideal supplies at the bump points.

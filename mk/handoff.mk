@@ -6,14 +6,17 @@ HANDOFF_MODES = func shift
 HANDOFF_LEVELS = tree_unit keener_rfc
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(level).gds $(level).lef $(level).v $(level).spef \
   $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib) \
-  $(level).sdc $(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc)) \
-  keener_rfc_bumps.csv keener_rfc.sources.toml
+  $(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc)) \
+  keener_rfc_m7_bands.csv keener_rfc_bumps.csv keener_rfc.sources.toml
+
+# one flow setting, read in the recipe: $(1) is the flow command, $(2) the name
+flow_setting = $$($(1) -s print-$(2) | sed -n 's/^$(2): //p')
 
 # top abstract and timing views
 # As for the tree unit, each corner is written in a session of its own and
 # from an SDC without set_driving_cell, because the chip drives the pins. The
 # flow's typical corner has no tree unit view, so that session gets it added.
-KEENER_RFC_TYPICAL_LIBS = $$($(KEENER_RFC_ECO_ORFS) -s print-TYPICAL_LIB_FILES | sed -n 's/^TYPICAL_LIB_FILES: //p') \
+KEENER_RFC_TYPICAL_LIBS = $(call flow_setting,$(KEENER_RFC_ECO_ORFS),TYPICAL_LIB_FILES) \
   $(TREE_VIEWS_DIR)/tree_unit_typical.lib
 
 $(KEENER_RFC_ECO)/keener_rfc.lef: $(KEENER_RFC_ECO)/6_final.gds
@@ -33,11 +36,27 @@ keener_rfc-abstract: keener_rfc-eco
 define handoff_level
 	@echo "handoff: $(1) from $(2)"
 	cp $(2)/6_final.gds $(HANDOFF)/$(1).gds
-	cp $(2)/$(1).lef $(HANDOFF)/$(1).lef
 	cp $(2)/6_final.v $(HANDOFF)/$(1).v
 	cp $(2)/6_final.spef $(HANDOFF)/$(1).spef
 	for corner in $(HANDOFF_CORNERS); do cp $(2)/$(1)_$$corner.lib $(HANDOFF)/ || exit 1; done
-	cp $(ROOT)/constraints/$(1).sdc $(foreach mode,$(HANDOFF_MODES),$(ROOT)/constraints/$(1)_$(mode).sdc) $(HANDOFF)/
+endef
+
+# mode SDC of one level: $(1) is the level, $(2) its repaired results, $(3)
+# the mode, $(4) the level's flow command
+# The mode SDCs call the sign-off tool's procedures, so the timer's own state
+# is written out instead, with the reference pins of the port budgets. A fresh
+# session must read it back to the same worst setup and hold slack at SS.
+define handoff_sdc
+	MODE_SDC_NAME=$(1)_$(3) MODE_SDC_STEP=write MODE_SDC_READ=$(ROOT)/constraints/$(1)_$(3).sdc \
+	  MODE_SDC_WRITE=$(HANDOFF)/$(1)_$(3).sdc MODE_SDC_SLACK=$(2)/handoff_$(3).slack \
+	  MODE_SDC_ODB=$(2)/6_final.odb MODE_SDC_SPEF=$(2)/6_final.spef \
+	  MODE_SDC_LIBS="$(call flow_setting,$(4),SLOW_LIB_FILES)" \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) $(ROOT)/scripts/write_mode_sdc.tcl
+	MODE_SDC_NAME=$(1)_$(3) MODE_SDC_STEP=check MODE_SDC_READ=$(HANDOFF)/$(1)_$(3).sdc \
+	  MODE_SDC_SLACK=$(2)/handoff_$(3).slack \
+	  MODE_SDC_ODB=$(2)/6_final.odb MODE_SDC_SPEF=$(2)/6_final.spef \
+	  MODE_SDC_LIBS="$(call flow_setting,$(4),SLOW_LIB_FILES)" \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) $(ROOT)/scripts/write_mode_sdc.tcl
 endef
 
 # Start from an empty folder so that no view of an earlier build is left in
@@ -48,9 +67,36 @@ handoff: tree_unit-abstract keener_rfc-abstract
 	mkdir -p $(HANDOFF)
 	$(call handoff_level,tree_unit,$(TREE_UNIT_ECO))
 	$(call handoff_level,keener_rfc,$(KEENER_RFC_ECO))
+
+# The flow's abstract of the top obstructs all of M7, so the reserved bands
+# are cut out of it, as found on the track grid of the final database.
+	cp $(TREE_UNIT_ECO)/tree_unit.lef $(HANDOFF)/tree_unit.lef
+	BANDS_ODB=$(KEENER_RFC_ECO)/6_final.odb BANDS_TABLE=$(HANDOFF)/keener_rfc_m7_bands.csv \
+	  M7_BAND_PERIOD=$(call flow_setting,$(KEENER_RFC_ECO_ORFS),M7_BAND_PERIOD) \
+	  M7_BAND_TRACKS=$(call flow_setting,$(KEENER_RFC_ECO_ORFS),M7_BAND_TRACKS) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) $(ROOT)/scripts/m7_bands.tcl
+	$(PYTHON) $(ROOT)/scripts/open_m7_bands.py --bands $(HANDOFF)/keener_rfc_m7_bands.csv \
+	  --lef $(KEENER_RFC_ECO)/keener_rfc.lef --out $(HANDOFF)/keener_rfc.lef
+
+	$(call handoff_sdc,tree_unit,$(TREE_UNIT_ECO),func,$(TREE_UNIT_ECO_ORFS))
+	$(call handoff_sdc,tree_unit,$(TREE_UNIT_ECO),shift,$(TREE_UNIT_ECO_ORFS))
+	$(call handoff_sdc,keener_rfc,$(KEENER_RFC_ECO),func,$(KEENER_RFC_ECO_ORFS))
+	$(call handoff_sdc,keener_rfc,$(KEENER_RFC_ECO),shift,$(KEENER_RFC_ECO_ORFS))
+
 	$(PYTHON) $(ROOT)/scripts/write_bumps.py --def $(KEENER_RFC_ECO)/6_final.def \
 	  --out $(HANDOFF)/keener_rfc_bumps.csv
 	cp $(KEENER_RFC_SOURCES) $(HANDOFF)/keener_rfc.sources.toml
+
 	@cd $(HANDOFF) && for file in $(HANDOFF_FILES); do \
 	  test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
+
+# An abstract that obstructs all of M7 must fail the band check, and the same
+# abstract with the bands cut out must pass.
+.PHONY: m7-bands-bad-input
+m7-bands-bad-input:
+	mkdir -p build/checks
+	$(PYTHON) scripts/open_m7_bands.py --bands tests/cases/m7_bands_small.csv \
+	  --lef tests/cases/m7_obs_closed.lef; test $$? -eq 1
+	$(PYTHON) scripts/open_m7_bands.py --bands tests/cases/m7_bands_small.csv \
+	  --lef tests/cases/m7_obs_closed.lef --out build/checks/m7_obs_open.lef
