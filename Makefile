@@ -30,7 +30,8 @@ FLOW_SETTINGS = flow/common.mk flow/tree_unit/config.mk flow/scripts/layer_rc.tc
 SYNTH_INPUTS = designs/tree_unit.json $(TREE_UNIT_RTL) constraints/tree_unit.sdc $(FLOW_SETTINGS)
 FLOORPLAN_INPUTS = flow/tree_unit/outline.tcl flow/tree_unit/pins.tcl \
   flow/tree_unit/macros.tcl flow/tree_unit/walker_regions.tcl flow/tree_unit/pdn.tcl flow/scripts/scan_swap.tcl
-PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/tree_unit/release_regions.tcl
+PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/tree_unit/release_regions.tcl \
+  flow/tree_unit/post_global_place.tcl flow/tree_unit/pin_buffers.tcl
 CTS_INPUTS = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 TREE_UNIT_STAMPS = $(TREE_UNIT_WORK)/stamps
 

@@ -57,5 +57,37 @@ foreach net {VDD VSS} {
     [expr {$grid_errors ? $message : "every instance reaches the grid"}]
 }
 
+# check the input buffers at the pins
+# A level that buffers its pins names the unbuffered ones in PIN_BUFFER_SKIP.
+if {[info exists ::env(PIN_BUFFER_SKIP)]} {
+  set reach [ord::microns_to_dbu 10.0]
+  set misplaced {}
+  set checked 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in $::env(PIN_BUFFER_SKIP)} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
+    incr checked
+    set loads [$net getITerms]
+    set inst [[lindex $loads 0] getInst]
+    if {[llength $loads] != 1 || ![string match BUF* [[$inst getMaster] getName]]} {
+      lappend misplaced "[$bterm getName] (no single buffer)"
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$distance > $reach} {
+      lappend misplaced [format "%s (%.1f um)" [$bterm getName] [ord::dbu_to_microns $distance]]
+    } elseif {![$net isDoNotTouch]} {
+      lappend misplaced "[$bterm getName] (net not kept from repair)"
+    }
+  }
+  verdict "pin buffers" [expr {$checked > 0 && [llength $misplaced] == 0}] \
+    [expr {[llength $misplaced] ? "[llength $misplaced] of $checked inputs: [join [lrange $misplaced 0 9] {, }]" \
+      : "$checked inputs each drive one buffer within 10 um of the pin"}]
+}
+
 puts "placed checks: $passed passed, $failed failed"
 if {$failed} { exit 1 }

@@ -33,5 +33,6 @@ export SCAN_CHAINS = core_clk:0 core_clk:1 core_clk:2 core_clk:3
 # The target density follows the netlist (about 0.33 now), so that cells fill
 # the walker channels instead of packing next to the pins.
 export PLACE_DENSITY_LB_ADDON = 0.2
-export POST_GLOBAL_PLACE_TCL = $(SCAN_STITCH)
+export POST_GLOBAL_PLACE_TCL = $(UNIT_DIR)/post_global_place.tcl
+export PIN_BUFFER_SKIP = core_clk
 export PRE_RESIZE_TCL = $(UNIT_DIR)/release_regions.tcl
