@@ -315,6 +315,36 @@ foreach bterm [$block getBTerms] {
 result [expr {[llength $intruders] == 0}] \
   "[llength $intruders] shapes inside the M7 bands[expr {[llength $intruders] ? ": [lrange $intruders 0 4]" : ""}]"
 
+# Drivers of the tree unit inputs
+# Each unit's port budget assumes a BUFx4 next to the pin.
+set reach [expr {10 * $dbu}]
+set weak {}
+set checked 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tree_unit"} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm isClocked]} continue
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set master [[$driver getInst] getMaster]
+    if {[string match TIE* [$master getName]]} continue
+    if {[string match *clk* [$mterm getName]]} continue
+    incr checked
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set box [[$driver getInst] getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {![regexp {^BUFx(4|5|6|8|10|12|16|24)} [$master getName]] || $distance > $reach} {
+      lappend weak "[$inst getName]/[$mterm getName] ([$master getName], [um $distance] um)"
+    }
+  }
+}
+result [expr {$checked > 0 && [llength $weak] == 0}] \
+  "[llength $weak] of $checked tree unit inputs without a BUFx4 or stronger within 10 um[expr {[llength $weak] ? ": [lrange $weak 0 4]" : ""}]"
+
 # Spine utilization, for the record
 set cell_area 0
 set row_area 0
