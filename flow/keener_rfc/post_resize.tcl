@@ -2,7 +2,9 @@
 
 # Drive every tree unit input from a BUFx4 next to the unit's pin, the
 # driver that the unit's port budget assumes, and keep repair off the net
-# behind it, so that no hold buffer or longer wire comes between them.
+# behind it, so that no hold buffer or longer wire comes between them. The
+# buffer itself stays open to repair, which stops on a net whose load is
+# kept (RSZ-3006).
 # Nets that several units share get one buffer for each unit. With one
 # BUFx2 only on the shared nets, flat timing found 359 ps of slew at SS
 # inside u_tree_3 (top run 8).
@@ -39,7 +41,6 @@ dict for {name pins} $unit_nets {
       utl::error FLW 961 "No unit input buffer on [$unit_net getName]"
     }
     $unit_net setDoNotTouch 1
-    $buffer setDoNotTouch 1
   }
 }
 puts "Unit input buffers: $inserted"
