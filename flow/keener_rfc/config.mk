@@ -85,3 +85,9 @@ export CAP_MARGIN = 20
 # so that it drives each unit's clock pin early by the unit's own insertion
 # delay, which their Liberty gives.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+
+# Repair setup to 100 ps at the clock tree and global route. The staging
+# read select drives 514 loads over the four SRAMs' read pins, and its tree
+# lost 98.6 ps from placement to detailed route (top run 8), after the
+# repair to 0 ps had left it alone.
+export SETUP_SLACK_MARGIN = 100
