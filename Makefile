@@ -91,14 +91,19 @@ TREE_UNIT_ECO_ORFS = $(TREE_UNIT_ORFS) FLOW_VARIANT=eco
 ECO_INPUTS = flow/scripts/eco_repair.tcl
 ECO_TIME = /usr/bin/time -f 'Elapsed time: %E[h:]min:sec'
 
+# The margins are inputs of the stage too.
+TREE_UNIT_ECO_MARGINS = ECO_HOLD_MARGIN=20 ECO_SLEW_MARGIN=10
+
 $(TREE_UNIT_STAMPS)/eco: FORCE
-	$(call update_stamp,$(ECO_INPUTS))
+	@mkdir -p $(dir $@)
+	@{ cd $(ROOT) && sha256sum $(ECO_INPUTS) && echo "$(TREE_UNIT_ECO_MARGINS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: eco inputs changed"; fi
 
 $(TREE_UNIT_ECO)/6_1_fill.odb: $(TREE_UNIT_RESULTS)/6_final.odb $(TREE_UNIT_STAMPS)/eco
 	mkdir -p $(TREE_UNIT_ECO) $(TREE_UNIT_WORK)/logs/asap7/tree_unit/eco
 	$(ECO_TIME) -o $(TREE_UNIT_WORK)/logs/asap7/tree_unit/eco/eco_repair.log \
 	  $(TREE_UNIT_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_repair.tcl \
-	  ECO_SOURCE_DIR=$(TREE_UNIT_RESULTS) ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10
+	  ECO_SOURCE_DIR=$(TREE_UNIT_RESULTS) $(TREE_UNIT_ECO_MARGINS)
 
 $(TREE_UNIT_ECO)/6_final.odb: $(TREE_UNIT_ECO)/6_1_fill.odb
 	cp $(TREE_UNIT_ECO)/6_1_fill.sdc $(TREE_UNIT_ECO)/6_final.sdc
