@@ -192,9 +192,12 @@ runs, and each has a bad input that it must fail on.
      - Times both netlists flat in OpenSTA with each unit's SPEF read under
        its instance path, both modes at SS, TT and FF. Setup must be met at
        SS and hold at FF, with every loaded net annotated and every register
-       clocked.
+       clocked. Max slew, capacitance and fanout must be met at every mode
+       and corner, against Liberty's limits (320 ps of slew), which are the
+       ones that sign-off's electrical check applies.
      - ``tests/cases/flat_timing_missing_net.py`` (one net removed from the
-       unit's SPEF)
+       unit's SPEF), and ``tests/cases/flat_timing_*.rpt`` (a slew violator,
+       a report with a section missing) through ``--parse-report``
    * - ``scripts/ir_map.py``
      - Static drop of each rail at 1.25 times the workload's power from the
        last sign-off run, with a map of each rail. The activity is uniform and
@@ -205,8 +208,21 @@ runs, and each has a bad input that it must fail on.
        ``scripts/check_placed.tcl``
      - Utilization, keep-outs, channels, pin sides, macro orientation, routing
        layers, the M7 bands and the constraints of a placed or routed level.
-     - ``tests/cases/floorplan_top_routed_intruders.tcl`` and the cases
-       named in the scripts
+       In the tree unit every data input drives one buffer within 10 um of
+       its pin through a net kept from repair, and at the top every tree
+       unit input is driven by a BUFx4 or stronger within 10 um of the pin.
+     - ``tests/cases/floorplan_top_routed_intruders.tcl``, the cases named
+       in the scripts, and the databases of top run 8 for the input buffers
+       and drivers
+   * - ``flow/keener_rfc/bump_plan.py``
+     - Puts the sign-off source points on the M9 straps that the power grid
+       stage built, and stops when a pad has no strap of its rail under it.
+     - ``tests/cases/m9_straps_gap.csv`` (the straps of the first bump
+       column's VDD pads left out)
+   * - ``scripts/open_m7_bands.py``
+     - Opens the reserved M7 bands in the hand-off LEF and fails on a band
+       covered by an obstruction or on an opening outside the bands.
+     - ``tests/cases/m7_obs_closed.lef``
    * - ``scripts/stage_times.py``
      - Not a check: lists the wall time of each flow stage and each sign-off
        check from the logs of a build.
