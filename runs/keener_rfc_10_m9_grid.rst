@@ -74,7 +74,36 @@ on it in a scratch checkout with the new sources:
      - 1.412%, at ``u_tree_2``
      - 0.551%, at ``clkbuf_4_0__f_core_clk_regs``
 
-More M9 between the bumps spreads the current before it reaches M8, so the
-drop fell by more than half. The regridded copy is not a layout: signal
-routing on M6 in the east-west channel cut four M6 straps short there. The
-full run with this grid is top run 10.
+The regridded copy is not a layout: signal routing on M6 in the east-west
+channel cut four M6 straps short there.
+
+The full run
+------------
+
+Top run 10 built this grid from the floorplan on (with the new unit input
+buffers and tree unit run 8's views) and routed it. Sign-off's ``drc`` found
+no marker of any rule, so the pending row had nothing under it::
+
+  fail pending/rule/M9.W.5: nothing fails under the pending row keener_rfc:drc:rule/M9.W.5: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top run 8
+     - Top run 10
+   * - M9.W.5 markers
+     - 10
+     - 0
+   * - static drop VDD
+     - 0.871%, at ``u_tree_1``
+     - 0.761%, at ``u_tree_1`` (53.108, 268.03)
+   * - static drop VSS
+     - 1.412%, at ``u_tree_2``
+     - 1.309%, at ``u_tree_2`` (235.71, 87.453)
+
+The full run gained far less than the regridded copy promised. Its worst
+points are where they were in run 8, at the tree units, which suggests that
+the path below M8 into the units sets most of the drop; that was not
+analysed further, and neither was why the regridded copy read so much
+lower.
