@@ -52,7 +52,7 @@ ci: model-test xcheck ir-map-bad-input flat-timing-bad-input bump-plan-bad-input
 .PHONY: signoff signoff-tree_unit signoff-keener_rfc own-checks
 signoff-tree_unit: tree_unit-abstract
 	signoff run signoff/tree_unit.toml -j $(NUM_CORES)
-signoff-keener_rfc: signoff-tree_unit keener_rfc-eco
+signoff-keener_rfc: tree_unit-abstract keener_rfc-eco
 	signoff run signoff/keener_rfc.toml -j $(NUM_CORES)
 
 # own checks, each a target of its own so that make -k runs them all
@@ -128,10 +128,12 @@ ir-map-bad-input:
 	  --workload-mw 1 --sources tests/cases/ir_map_no_vss.sources.toml \
 	  --out $(IR_MAP_OUT)/bad_input; test $$? -eq 2
 
-# The own checks run after both sign-off runs, whatever their verdict, since
-# the IR maps take the workload's power from them.
+# The top's sign-off runs after the tree unit's, whatever its verdict, since
+# its levels check reads the tree unit's report, and the own checks run after
+# both, since the IR maps take the workload's power from them.
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory -k signoff-tree_unit signoff-keener_rfc || status=1; \
+	$(MAKE) --no-print-directory -k signoff-tree_unit keener_rfc-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-keener_rfc || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status

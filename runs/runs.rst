@@ -82,6 +82,25 @@ tree unit views are estimates.
      - 1,507.8
      - ``tree_unit_7_signed_off.rst`` (rebuilt bit for bit by top run 8's
        clean build)
+   * - 8
+     - inputs buffered at their pins; full sign-off fails hold by 8.8 ps
+     - +234.5
+     - 0
+     - -8.8
+     - 0
+     - 0 router, 0 beyond stock
+     - 1,535.7
+     - ``tree_unit_8_pin_buffers.rst``
+   * - 9
+     - trial: hold margin of 20 ps in the repair stage; slack, electrical and
+       clocks checks only
+     - +241.9
+     - 0
+     - +11.8
+     - 0
+     - not checked
+     - not read
+     - ``tree_unit_8_pin_buffers.rst``
 
 .. list-table:: Top level
    :header-rows: 1
@@ -176,3 +195,14 @@ tree unit views are estimates.
      - 0 router; drc not finished
      - n/a
      - ``keener_rfc_9_m9_straps.rst``
+   * - 10
+     - trial in the project's build folder: one set of 2 um M9 straps, BUFx4
+       at every unit input, tree unit run 8's views; full sign-off
+     - +64.9
+     - 0
+     - +9.6
+     - 0
+     - 0 router, 0 in sign-off
+     - 3,825
+     - ``keener_rfc_10_unit_inputs.rst``, ``keener_rfc_10_m9_grid.rst``,
+       ``keener_rfc_10_select_path.rst``
