@@ -7,7 +7,7 @@ HANDOFF_LEVELS = tree_unit keener_rfc
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(level).gds $(level).lef $(level).v $(level).spef \
   $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc)) \
-  keener_rfc_m7_bands.csv keener_rfc_bumps.csv keener_rfc.sources.toml
+  keener_rfc_m7_bands.csv keener_rfc_bumps.csv keener_rfc_power_plan.txt keener_rfc.sources.toml
 
 # one flow setting, read in the recipe: $(1) is the flow command, $(2) the name
 flow_setting = $$($(1) -s print-$(2) | sed -n 's/^$(2): //p')
@@ -87,6 +87,15 @@ handoff: tree_unit-abstract keener_rfc-abstract
 	  --out $(HANDOFF)/keener_rfc_bumps.csv
 	cp $(KEENER_RFC_SOURCES) $(HANDOFF)/keener_rfc.sources.toml
 
+# The bump and strap plan is measured from the supply wires of both final
+# databases, so it shows the grid as built.
+	STRAP_ODB=$(TREE_UNIT_ECO)/6_final.odb STRAP_TABLE=$(TREE_UNIT_ECO)/6_final_straps.csv \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) $(ROOT)/scripts/strap_table.tcl
+	STRAP_ODB=$(KEENER_RFC_ECO)/6_final.odb STRAP_TABLE=$(KEENER_RFC_ECO)/6_final_straps.csv \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) $(ROOT)/scripts/strap_table.tcl
+	$(PYTHON) $(ROOT)/flow/keener_rfc/bump_plan.py --built-straps $(KEENER_RFC_ECO)/6_final_straps.csv \
+	  --built-straps-unit $(TREE_UNIT_ECO)/6_final_straps.csv --plan $(HANDOFF)/keener_rfc_power_plan.txt
+
 	@cd $(HANDOFF) && for file in $(HANDOFF_FILES); do \
 	  test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
@@ -100,3 +109,13 @@ m7-bands-bad-input:
 	  --lef tests/cases/m7_obs_closed.lef; test $$? -eq 1
 	$(PYTHON) scripts/open_m7_bands.py --bands tests/cases/m7_bands_small.csv \
 	  --lef tests/cases/m7_obs_closed.lef --out build/checks/m7_obs_open.lef
+
+# A strap table with two widths on one layer of one net must stop the plan.
+# The case stands for both levels.
+.PHONY: plan-bad-input
+plan-bad-input:
+	mkdir -p build/checks
+	output=$$($(PYTHON) flow/keener_rfc/bump_plan.py --built-straps tests/cases/strap_table_two_widths.csv \
+	  --built-straps-unit tests/cases/strap_table_two_widths.csv --plan build/checks/power_plan_two_widths.txt 2>&1); \
+	  code=$$?; echo "$$output"; \
+	  test $$code -eq 1 && echo "$$output" | grep -q "error: keener_rfc M9 VDD (stripe, over core) has straps of 2 widths"

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Bump array and top strap plan of KEENER-RFC."""
 import argparse
+import collections
 import csv
 import math
+import re
 
 BUMP_PITCH = 50.0
 PAD_SIZE = 16.0
@@ -26,6 +28,10 @@ def grid(extent):
     count = int(extent // BUMP_PITCH)
     margin = (extent - (count - 1) * BUMP_PITCH) / 2
     return [round(margin + index * BUMP_PITCH, 3) for index in range(count)]
+
+
+def m8_strap_offset(height):
+    return (height - (math.floor(height / M8_PITCH) - 1) * M8_PITCH - M8_WIDTH - M8_SPACING) / 2
 
 
 def bumps(width, height):
@@ -72,7 +78,7 @@ def write_strap_plan(path, width, height, placed):
     columns = grid(width)
     rows = grid(height)
     m9_offset = strap_offset(columns)
-    m8_offset = (height - (math.floor(height / M8_PITCH) - 1) * M8_PITCH - M8_WIDTH - M8_SPACING) / 2
+    m8_offset = m8_strap_offset(height)
     with open(path, "w") as plan:
         plan.write("# Strap plan from the bump array, written by bump_plan.py\n")
         plan.write(f"set bump_pitch {BUMP_PITCH}\n")
@@ -113,13 +119,205 @@ def write_sources(path, width, height, placed, straps):
             sources.write("]\n")
 
 
+def read_built_straps(path):
+    block = source = None
+    die = None
+    boxes = []
+    try:
+        with open(path) as table:
+            lines = table.readlines()
+    except OSError as error:
+        raise SystemExit(f"bump_plan: error: cannot read {path}: {error}")
+    for line in lines:
+        match = re.match(r"# written by \S+ from (\S+)", line)
+        if match:
+            source = match.group(1)
+        match = re.match(r"# block (\S+) die (\S+) (\S+) (\S+) (\S+)\s*$", line)
+        if match:
+            block = match.group(1)
+            die = [float(value) for value in match.group(2, 3, 4, 5)]
+    if block is None:
+        raise SystemExit(f"bump_plan: error: {path} names no block and die")
+    for row in csv.DictReader(line for line in lines if not line.startswith("#")):
+        boxes.append((row["net"], row["layer"], row["shape"], row["over"],
+                      float(row["x0"]), float(row["y0"]), float(row["x1"]), float(row["y1"])))
+    if not boxes:
+        raise SystemExit(f"bump_plan: error: {path} holds no supply boxes")
+    return block, source, die, boxes
+
+
+def most_common(values):
+    counts = collections.Counter(values)
+    return max(counts, key=lambda value: (counts[value], -value))
+
+
+def layer_order(layer):
+    match = re.fullmatch(r"M(\d+)", layer)
+    return int(match.group(1)) if match else 99
+
+
+def planned(level, layer, net, width, height):
+    # M8 and M9 of the top as bump_plan.tcl sets them for pdngen
+    if level != "keener_rfc":
+        return None
+    if layer == "M9":
+        first = strap_offset(grid(width))
+        return M9_WIDTH, M9_PITCH, first if net == "VDD" else first + M9_PITCH / 2
+    if layer == "M8":
+        first = m8_strap_offset(height)
+        return M8_WIDTH, M8_PITCH, first if net == "VDD" else first + M8_WIDTH + M8_SPACING
+    return None
+
+
+def describe(level, die, boxes):
+    groups = collections.defaultdict(list)
+    fill = collections.Counter()
+    for net, layer, shape, over, x0, y0, x1, y1 in boxes:
+        if shape == "drcfill":
+            fill[layer] += 1
+            continue
+        groups[(layer, over, shape, net)].append((x0, y0, x1, y1))
+    if not groups:
+        raise SystemExit(f"bump_plan: error: {level} has no straps")
+
+    # Rows of follow-pin rails, from the rails of both nets
+    rails = collections.defaultdict(set)
+    for (layer, over, shape, net), members in groups.items():
+        if shape == "followpin":
+            rails[(layer, over)].update(round((y0 + y1) / 2, 4) for x0, y0, x1, y1 in members)
+
+    rows = []
+    for key in sorted(groups, key=lambda key: (layer_order(key[0]), key[1] != "core", key[1], key[2], key[3])):
+        layer, over, shape, net = key
+        members = groups[key]
+        name = f"{level} {layer} {net} ({shape}, over {over})"
+
+        # Check for one direction and one width
+        directions = {"vertical" if y1 - y0 > x1 - x0 else "horizontal" for x0, y0, x1, y1 in members}
+        if len(directions) > 1:
+            raise SystemExit(f"bump_plan: error: {name} has straps in both directions")
+        direction = directions.pop()
+        widths = collections.Counter(round(min(x1 - x0, y1 - y0), 4) for x0, y0, x1, y1 in members)
+        if len(widths) > 1:
+            found = ", ".join(f"{count} at {width:.3f} um" for width, count in sorted(widths.items()))
+            raise SystemExit(f"bump_plan: error: {name} has straps of {len(widths)} widths ({found}), "
+                             "which one row of the plan cannot describe")
+        width = widths.popitem()[0]
+
+        # Gather the pieces of each strap by its centre line
+        lines = collections.defaultdict(list)
+        for x0, y0, x1, y1 in members:
+            if direction == "vertical":
+                lines[round((x0 + x1) / 2, 4)].append((y0, y1))
+            else:
+                lines[round((y0 + y1) / 2, 4)].append((x0, x1))
+        centres = sorted(lines)
+        spacings = [round(high - low, 4) for low, high in zip(centres, centres[1:])]
+        pitch = most_common(spacings) if spacings else None
+        off_pitch = [spacing for spacing in spacings if abs(spacing - pitch) > 0.0005]
+        origin = die[0] if direction == "vertical" else die[1]
+        ends = [end for pieces in lines.values() for piece in pieces for end in piece]
+
+        notes = []
+        if shape == "followpin":
+            row_centres = sorted(rails[(layer, over)])
+            row_pitch = most_common([round(high - low, 4) for low, high in zip(row_centres, row_centres[1:])])
+            notes.append(f"follow-pin rails, rows {row_pitch:.3f}")
+        if off_pitch:
+            values = sorted(set(off_pitch))
+            found = ", ".join(f"{value:.3f}" for value in values) if len(values) <= 3 \
+                else f"{values[0]:.3f} to {values[-1]:.3f}"
+            notes.append(f"irregular, {len(off_pitch)} of {len(spacings)} spacings off pitch ({found})")
+        row = {"level": level, "over": over, "layer": layer, "net": net, "direction": direction,
+               "width": width, "pitch": pitch, "offset": centres[0] - origin, "straps": len(centres),
+               "pieces": len(members), "from": min(ends), "to": max(ends), "notes": notes}
+
+        # Compare M8 and M9 with the strap plan
+        # pdngen snaps an offset to the 1 nm grid, so 5.5765 um is built at 5.577 um.
+        plan = planned(level, layer, net, die[2] - die[0], die[3] - die[1]) if over == "core" else None
+        if plan:
+            measured = (width, pitch, row["offset"])
+            matches = pitch is not None and all(abs(value - target) <= 0.0011 for value, target in zip(measured, plan))
+            verdict = "as planned" if matches and not off_pitch else "planned {:g}, {:g}, {:g}".format(*plan)
+            notes.append(verdict)
+            print(f"bump_plan: {level} {layer} {net} built {width:.3f} um wide at {pitch or 0:.3f} um pitch from "
+                  f"{row['offset']:.4f} um, planned {plan[0]:g} at {plan[1]:g} from {plan[2]:.4f}: {verdict}")
+        rows.append(row)
+    return rows, fill
+
+
+def write_plan(path, top_path, unit_path):
+    top, top_source, die, top_boxes = read_built_straps(top_path)
+    unit, unit_source, unit_die, unit_boxes = read_built_straps(unit_path)
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    placed = bumps(width, height)
+    if not placed:
+        raise SystemExit(f"bump_plan: error: a die of {width:.3f} x {height:.3f} um holds no bump")
+
+    # Describe the unit first, then the top
+    rows = []
+    fills = []
+    for level, level_die, boxes in ((unit, unit_die, unit_boxes), (top, die, top_boxes)):
+        level_rows, fill = describe(level, level_die, boxes)
+        print(f"bump_plan: {level}: {len(level_rows)} strap rows from {len(boxes)} boxes")
+        rows.extend(level_rows)
+        fills.extend(f"{level} {layer} {count}" for layer, count in sorted(fill.items()))
+
+    with open(path, "w") as plan:
+        plan.write(f"# written by flow/keener_rfc/bump_plan.py from the supply wires of {unit} ({unit_source}) "
+                   f"and {top} ({top_source})\n")
+        plan.write("# lengths in um, offsets of the first strap centre from the origin of its level\n")
+        plan.write("# over names the macro that a macro grid covers, or core for the level's core grid\n")
+        plan.write("\n")
+
+        # Bumps
+        vdd = sum(1 for bump in placed if bump[4] == "VDD")
+        plan.write(f"bumps of {top} on M9, die {width:.3f} x {height:.3f}, {len(grid(width))} columns x "
+                   f"{len(grid(height))} rows at {BUMP_PITCH:g}, pads {PAD_SIZE:g} x {PAD_SIZE:g}, "
+                   f"{vdd} VDD, {len(placed) - vdd} VSS\n")
+        plan.write(f"{'bump':<12}{'net':<6}{'x':>9}{'y':>9}\n")
+        for column, row, x, y, net in placed:
+            plan.write(f"{f'bump_c{column}_r{row}':<12}{net:<6}{x:>9.3f}{y:>9.3f}\n")
+        plan.write("\n")
+
+        # Straps
+        plan.write("straps as built\n")
+        plan.write(f"{'level':<12}{'over':<17}{'layer':<7}{'net':<5}{'direction':<12}{'width':>7}{'pitch':>8}"
+                   f"{'offset':>10}{'straps':>8}{'pieces':>8}{'from':>10}{'to':>10}  note\n")
+        for row in rows:
+            pitch = f"{row['pitch']:.3f}" if row["pitch"] is not None else "-"
+            plan.write(f"{row['level']:<12}{row['over']:<17}{row['layer']:<7}{row['net']:<5}{row['direction']:<12}"
+                       f"{row['width']:>7.3f}{pitch:>8}{row['offset']:>10.4f}{row['straps']:>8}{row['pieces']:>8}"
+                       f"{row['from']:>10.3f}{row['to']:>10.3f}  {'; '.join(row['notes'])}".rstrip() + "\n")
+        if fills:
+            plan.write("\n")
+            plan.write(f"not listed, drcfill boxes: {', '.join(fills)}\n")
+    print(f"bump_plan: plan of {len(placed)} bumps and {len(rows)} strap rows in {path}")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--die", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"))
+    parser.add_argument("--die", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"))
     parser.add_argument("--strap-plan")
     parser.add_argument("--straps", help="M9 straps as built (net,x0,y0,x1,y1 in um), for --sources")
     parser.add_argument("--sources")
+    parser.add_argument("--built-straps", help="supply wires of the top as built, from scripts/strap_table.tcl")
+    parser.add_argument("--built-straps-unit", help="supply wires of the tree unit as built")
+    parser.add_argument("--plan", help="bump and strap plan as built, for the hand-off")
     args = parser.parse_args()
+
+    # Plan as built
+    if args.plan:
+        if args.die or args.strap_plan or args.sources:
+            parser.error("--plan takes the die from the strap tables and writes nothing else")
+        if not args.built_straps or not args.built_straps_unit:
+            parser.error("--plan needs --built-straps and --built-straps-unit")
+        write_plan(args.plan, args.built_straps, args.built_straps_unit)
+        return
+    if not args.die:
+        parser.error("--die is needed for --strap-plan and --sources")
+
     x0, y0, x1, y1 = args.die
     if x0 != 0 or y0 != 0:
         parser.error("the die must start at the origin")
