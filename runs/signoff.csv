@@ -3,32 +3,32 @@ keener_rfc,bench_background_tile_cycles,517
 keener_rfc,bench_tile_cycles,10871
 keener_rfc,bench_workload_end_ns,57828
 keener_rfc,bench_workload_start_ns,3014
-keener_rfc,cell_area_um2,3818.88
+keener_rfc,cell_area_um2,3821.55
 keener_rfc,core_area_um2,104348
 keener_rfc,die_area_um2,104348
 keener_rfc,excepted_endpoints,1332
 keener_rfc,exceptions,22
-keener_rfc,hold_slack_ns,0.005375
+keener_rfc,hold_slack_ns,0.005599
 keener_rfc,max_delays_ns,11.25
 keener_rfc,period_ns,1.25
-keener_rfc,power_mw,118.088
-keener_rfc,setup_slack_ns,0.009457
+keener_rfc,power_mw,118.451
+keener_rfc,setup_slack_ns,0.050185
 keener_rfc,synth_cells,23134
 keener_rfc,timed_endpoints,18982
-keener_rfc,wire_length_um,252282
+keener_rfc,wire_length_um,252040
 tree_unit,bench_background_tile_cycles,517
 tree_unit,bench_tile_cycles,10871
 tree_unit,bench_workload_end_ns,57828
 tree_unit,bench_workload_start_ns,3014
-tree_unit,cell_area_um2,1507.83
+tree_unit,cell_area_um2,1585.04
 tree_unit,core_area_um2,18383.7
 tree_unit,die_area_um2,18686.7
 tree_unit,excepted_endpoints,0
 tree_unit,exceptions,3
-tree_unit,hold_slack_ns,0.007016
+tree_unit,hold_slack_ns,0.011756
 tree_unit,period_ns,1.25
-tree_unit,power_mw,24.8825
-tree_unit,setup_slack_ns,0.293979
+tree_unit,power_mw,24.9679
+tree_unit,setup_slack_ns,0.241863
 tree_unit,synth_cells,9804
 tree_unit,timed_endpoints,6658
-tree_unit,wire_length_um,182997
+tree_unit,wire_length_um,183783
