@@ -9,9 +9,11 @@ This note gives what you need to place the block in the chip and to close the
 chip around it. The function, floorplan and clocks are given in :doc:`plan`,
 and the ports and registers in :doc:`interface`.
 
-Every figure below names the run that produced it. Top run 8 is the clean
-build from the frozen RTL, in which the tree unit came out identical to tree
-unit run 7.
+Every figure below names the run that produced it. The release build of
+release 1.0 (top run 11, tree unit run 10) is the clean build of commit
+``6072c78`` by ``make signoff``, from the frozen RTL. Both levels passed
+sign-off on it with the release bars (``signoff run --release``, SIGNOFF
+PASS).
 
 Views
 -----
@@ -27,55 +29,53 @@ described below fails.
    * - File
      - Content
      - Corner or mode
-     - Made from
    * - ``keener_rfc.gds``, ``tree_unit.gds``
      - layout. The top's GDS contains the tree units.
      -
-     - top run 8
    * - ``keener_rfc.lef``, ``tree_unit.lef``
      - abstract. The top's leaves the reserved M7 bands open.
      -
-     - top run 8
    * - ``keener_rfc_m7_bands.csv``
      - the M7 openings of the top's abstract, one line per band
      -
-     - top run 8
    * - ``keener_rfc_slow.lib``, ``tree_unit_slow.lib``
      - timing model (estimate)
      - SS, 0.63 V, 100 C
-     - top run 8
    * - ``keener_rfc_typical.lib``, ``tree_unit_typical.lib``
      - timing model (estimate)
      - TT, 0.70 V, 25 C
-     - top run 8
    * - ``keener_rfc_fast.lib``, ``tree_unit_fast.lib``
      - timing model (estimate)
      - FF, 0.77 V, 0 C
-     - top run 8
    * - ``keener_rfc.v``, ``tree_unit.v``
      - gate-level netlist
      -
-     - top run 8
    * - ``keener_rfc.spef``, ``tree_unit.spef``
      - parasitics of the routed database, one extraction for every corner
      -
-     - top run 8
    * - ``keener_rfc_func.sdc``, ``tree_unit_func.sdc``
      - constraints, self-contained
      - func
-     - top run 8 and this checkout's SDCs
    * - ``keener_rfc_shift.sdc``, ``tree_unit_shift.sdc``
      - constraints, self-contained
      - shift
-     - top run 8 and this checkout's SDCs
    * - ``keener_rfc_bumps.csv``
      - bump name, net, centre and pad size in um
      -
-     - top run 8
    * - ``keener_rfc.sources.toml``
      - source points of the static IR analysis on the M9 straps
      -
-     - top run 8
+   * - ``keener_rfc_power_plan.txt``
+     - bumps by rail, and every supply strap layer of both levels as built:
+       net, direction, width, pitch, offset and count
+     -
+
+In the release build ``make handoff`` wrote the first 21 of these files from
+the final databases of top run 11 and tree unit run 10, and the SDCs from
+those databases and the mode SDCs in ``constraints/``. The power plan was
+written into the same folder afterwards by the commands that ``make
+handoff`` now runs for it (``scripts/strap_table.tcl`` on both final
+databases, then ``flow/keener_rfc/bump_plan.py --plan``).
 
 The SRAM Liberty files of the kit give typical timing only, and the same
 figures are used at every corner. Every timing model above therefore rests on
@@ -104,8 +104,8 @@ FF your figures can differ slightly from those of sign-off.
 
 ``make handoff`` reads every written SDC back in a new session, which neither
 sources a file nor has the sign-off tool's procedures, and fails unless the
-worst setup and hold slack at SS equal those of its source. In top run 8 they
-were equal for every file:
+worst setup and hold slack at SS equal those of its source. In the release
+build they were equal for every file:
 
 .. list-table::
    :header-rows: 1
@@ -114,17 +114,17 @@ were equal for every file:
      - Setup slack at SS
      - Hold slack at SS
    * - ``tree_unit_func.sdc``
-     - 293.979 ps
-     - 16.179 ps
+     - 241.863 ps
+     - 21.430 ps
    * - ``tree_unit_shift.sdc``
-     - 5,285.631 ps
-     - 17.964 ps
+     - 5,307.263 ps
+     - 23.274 ps
    * - ``keener_rfc_func.sdc``
-     - 9.457 ps
-     - 20.021 ps
+     - 50.185 ps
+     - 20.850 ps
    * - ``keener_rfc_shift.sdc``
-     - 471.569 ps
-     - 20.021 ps
+     - 445.543 ps
+     - 20.850 ps
 
 ``keener_rfc_bumps.csv`` is written by ``scripts/write_bumps.py`` from the die
 outline of the final database, and its first line names it.
@@ -145,7 +145,7 @@ reserved bands below will not meet them.
    * - Edge
      - Layer
      - Ports
-     - Extent (top run 8)
+     - Extent (top run 11)
    * - south
      - M5
      - ``m_axi_*``, ``reg_*``, ``scan_*``, ``test_mode``, ``core_clk``,
@@ -192,7 +192,7 @@ tracks). In every period of 48 tracks, tracks 16 to 31 are reserved, as set by
 (k = 0 to 93) therefore holds tracks 48 k + 16 to 48 k + 31, with centres from
 x = 1.040 + 3.072 k to 2.000 + 3.072 k um, and the block draws nothing on M7
 from x = 1.024 + 3.072 k to 2.016 + 3.072 k um over its full height. The 94
-bands hold 1,504 tracks, and no M7 shape of top run 8 lies in one. M7 runs
+bands hold 1,504 tracks, and no M7 shape of top run 11 lies in one. M7 runs
 north to south, so the bands carry north-south routes only. M8 and M9 carry
 the block's power grid, so no route can cross the block east to west.
 
@@ -293,8 +293,8 @@ them. Each counts from the mean arrival of its clock at the block's registers.
      - at most 10 ns on every path, hold not checked
 
 Every input is timed with a ``BUFx4_ASAP7_75t_R`` driving it. The mean clock
-arrival and the port skew of each level, from top run 8's sign-off reports
-with extracted parasitics, are:
+arrival and the port skew of each level, from the sign-off reports of the
+release build with extracted parasitics, are:
 
 .. list-table::
    :header-rows: 1
@@ -303,22 +303,23 @@ with extracted parasitics, are:
      - Insertion delay SS / TT / FF
      - Port skew SS / TT / FF
      - Port registers
-   * - top, ``core_clk``
-     - 436.4 / 325.6 / 264.0 ps
-     - 19.5 / 19.1 / 20.3 ps
+   * - top, ``core_clk`` (top run 11)
+     - 433.5 / 323.5 / 262.8 ps
+     - 28.0 / 20.0 / 18.6 ps
      - 246
-   * - top, ``reg_clk``
-     - 74.0 / 54.0 / 42.8 ps
-     - 1.5 / 1.4 / 1.4 ps
+   * - top, ``reg_clk`` (top run 11)
+     - 74.3 / 54.6 / 43.6 ps
+     - 2.0 / 1.8 / 1.8 ps
      - 73
-   * - tree unit, ``core_clk``
-     - 253.7 / 183.7 / 145.3 ps
-     - 28.0 / 22.9 / 19.5 ps
+   * - tree unit, ``core_clk`` (tree unit run 10)
+     - 257.8 / 187.6 / 148.9 ps
+     - 27.0 / 28.6 / 30.8 ps
      - 245
 
 The insertion delay is the mean arrival at the level's registers, counted
 from its clock pin. Port skew is the largest distance of a port register's
-arrival from that mean. The top's ``core_clk`` tree has 43.7 ps of skew.
+arrival from that mean. The top's ``core_clk`` tree has 56.0 ps of skew, and
+the tree unit's 52.0 ps.
 Because the budgets count from the mean arrival, drive ``core_clk`` into the
 block early by its insertion delay against the registers at the far end of
 each interface, as the top does for each tree unit.
@@ -344,8 +345,9 @@ Scan
 
 The block has 23 scan chains, each within one clock domain. Chain ``4k + j`` is
 chain ``j`` of ``u_tree_k``. The lengths below were traced by
-``scripts/scan_shift.py`` on top run 8's netlists, which also shifted a random
-pattern through every chain (861 cycles at 10 ns, SCAN SHIFT PASS).
+``scripts/scan_shift.py`` on the netlists of the release build, which also
+shifted a random pattern through every chain (861 cycles at 10 ns, SCAN SHIFT
+PASS).
 
 .. list-table::
    :header-rows: 1
@@ -405,8 +407,8 @@ is VDD when C + R is even.
 
 The array has 5 columns at x = 44.639 + 50 C um and 7 rows at
 y = 30.360 + 50 R um. The tables below give the straps of both levels, with
-the centre of each rail's first strap from the level's origin as built in top
-run 8. The M9 row is the exception.
+the centre of each rail's first strap from the level's origin, as built in
+top run 11 and tree unit run 10.
 
 .. list-table:: Tree unit grid
    :header-rows: 1
@@ -472,17 +474,16 @@ grid at 2.7 um meets their M4 supply stripes.
      - vertical
      - 2.0
      - 6.25
-     - 5.5765 / 8.7015
+     - 5.577 / 8.702
 
 The M7 straps stand in the middles of the gaps between the reserved bands.
 The M8 and M9 rows follow the constants of ``flow/keener_rfc/bump_plan.py``.
-The M9 row is that of the present bump plan, which puts eight straps of each
-rail in every bump pitch so that every pad covers two whole straps of its own
-rail. Top run 8 was built with one 6 um strap of each rail under every bump
-column (VDD at x = 40.639 + 50 C um, VSS 8 um further east), and the IR figures
-below rest on those. Over the staging SRAMs a second M5 grid at 1.08 um meets
-their M4 supply stripes, and via stacks join M7 to every tree unit's M6
-straps.
+M9 is one set of alternating VDD and VSS straps across the whole block, eight
+of each rail in every bump pitch, so that every pad covers two whole straps
+of its own rail. The bump plan puts the first VDD strap at 5.5765 um, and the
+grid was built on the 1 nm manufacturing grid at 5.577 um. Over the staging
+SRAMs a second M5 grid at 1.08 um meets their M4 supply stripes, and via
+stacks join M7 to every tree unit's M6 straps.
 
 The block expects the following from the chip's grid:
 
@@ -495,43 +496,63 @@ The block expects the following from the chip's grid:
 
 The abstract lists VDD and VSS pins at the ends of the block's M6 and M8
 straps on its edges. The grid analysis fed the block only at its bumps, so
-connect the supplies there. The block draws 118.09 mW in the testbench's
-all-foreground workload (top run 8), 109.5 mW of it in the tree units and
-SRAMs, and so 147.6 mW at 1.25 times that power.
+connect the supplies there. The block draws 118.45 mW in the testbench's
+all-foreground workload (top run 11, TT), 109.88 mW of it in the tree units
+and SRAMs, and so 148.06 mW at 1.25 times that power.
 
 The specification's limit is 3% of 0.7 V (21 mV) at 1.25 times the peak
 workload's power, on the sum of the top's drop (from the bumps to the tree
 units' pins and the top's cells) and the drop inside a tree unit (from its M6
-pins to its cells).
-Static drop is linear in current, so the sign-off figures at the workload's
-power are scaled by 1.25.
+pins to its cells). Sign-off computes the drop at the workload's power from
+the workload's own activity. Static drop is linear in current, so its sum is
+scaled by 1.25.
 
-.. list-table:: Worst static drop per rail, top run 8
+.. list-table:: Worst drop per rail at the workload's power (sign-off)
    :header-rows: 1
 
    * - Rail
-     - Top, at the workload
-     - Tree unit, at the workload
-     - Sum, at the workload
-     - Sum, at 1.25 times
+     - Top (top run 11)
+     - Tree unit (tree unit run 10)
+     - Sum
+     - Sum times 1.25
      - Limit
    * - VDD
-     - 6.10 mV (0.871%), at ``u_tree_1``
-     - 1.87 mV (0.267%)
-     - 7.96 mV
-     - 9.96 mV (1.42%)
+     - 5.339 mV (0.763%), at ``u_tree_1``
+     - 2.174 mV (0.311%)
+     - 7.513 mV
+     - 9.391 mV (1.34%)
      - 21 mV
    * - VSS
-     - 9.89 mV (1.412%), at ``u_tree_2``
-     - 1.50 mV (0.215%)
-     - 11.39 mV
-     - 14.24 mV (2.03%)
+     - 9.189 mV (1.313%), at ``u_tree_2``
+     - 1.496 mV (0.214%)
+     - 10.685 mV
+     - 13.356 mV (1.91%)
      - 21 mV
 
-The IR maps of top run 8 (``runs/ir_map_*.png``), drawn by
-``scripts/ir_map.py`` at 1.25 times the workload's power with the typical
-Liberty, read 1.029% (VDD) and 1.669% (VSS) for the top, and 0.445% and 0.229%
-inside a tree unit.
+The IR maps are drawn by ``scripts/ir_map.py`` (``make ir-maps``) at 1.25
+times the sign-off power, with the typical Liberty and a uniform activity
+scaled to reach that power. Their worst points are:
+
+.. list-table:: Worst drop per rail at 1.25 times that power (IR maps)
+   :header-rows: 1
+
+   * - Rail
+     - Top (top run 11)
+     - Tree unit (tree unit run 10)
+     - Sum
+     - Limit
+   * - VDD
+     - 6.113 mV (0.873%), at ``u_tree_1``
+     - 3.542 mV (0.506%)
+     - 9.655 mV (1.38%)
+     - 21 mV
+   * - VSS
+     - 10.805 mV (1.544%), at ``u_tree_2``
+     - 1.596 mV (0.228%)
+     - 12.401 mV (1.77%)
+     - 21 mV
+
+The pictures in ``runs/ir_map_*.png`` are these maps of the release build.
 
 Tree unit inputs
 ----------------
@@ -554,27 +575,25 @@ in func, and 4 ns in place of 500 ps in shift. Every output carries 10 fF.
 
 The top drives every unit input from a ``BUFx4_ASAP7_75t_R`` placed 3 um from
 the unit's pin toward the spine. A net that several units share gets one such
-buffer for each unit, and repair leaves the buffer and the net to the pin
+buffer for each unit, and repair leaves the net from the buffer to the pin
 alone. Inputs tied to a constant get no buffer. If you place ``tree_unit``
-elsewhere, drive its inputs the same way.
+elsewhere, drive its inputs the same way. In flat timing of the release build
+the worst slew at SS was 290.77 ps (limit 320 ps), at the input of one of
+these buffers.
 
 What was not checked
 --------------------
 
 * SRAM timing. The kit's SRAM model is typical only, so every timing model and
   every timing figure of both levels is an estimate. Sign-off derates the
-  SRAM cells by 10% instead of 5% for this.
-* The block is not signed off. The top's sign-off in top run 8 left the M9
-  maximum width rule (M9.W.5) open at the 6 um straps, with 10 markers.
-* The unit input buffers and the BUFx4 unit drivers described above came after
-  top run 8. In top run 8's netlists the hold buffers of a unit hang directly
-  on its input ports, and flat timing found 358.7 ps of slew at SS (limit
-  320 ps) at ``u_tree_3/hold2828/A``.
-* The top's abstract and timing models were written from top run 8's database
-  by ``make handoff`` and were not read by any sign-off check. The tree unit's
-  were read by the top's sign-off.
+  SRAM cells by 10% instead of 5% for this. Power and IR drop rest on the SRAM
+  power of the Liberty files and the specification's figures, so they are
+  estimates too.
+* The top's abstract and timing models were written from the release build's
+  database by ``make handoff`` and were not read by any sign-off check. The
+  tree unit's were read by the top's sign-off.
 * No chip-level route was tried through the bands of the top's abstract. The
-  abstract was read back by OpenROAD, which found 95 M7 obstructions, each
-  with a design rule width of 0.032 um.
+  release build's abstract was read back by OpenROAD, which found 95 M7
+  obstructions, each with a design rule width of 0.032 um.
 * Orientations other than R0 were not built or checked.
 * The IR analysis assumes ideal supplies at the bump points.

@@ -562,12 +562,13 @@ cells).
 The supply bumps form a 50 um array over the whole outline, VDD and VSS
 alternating in a checkerboard, each landing on a 16 um M9 pad: 5 x 7 bumps for
 this die, 18 on VDD and 17 on VSS, placed by ``flow/keener_rfc/bump_plan.py``
-from the die outline. M9 straps run vertically under the bump columns and M8 straps
-horizontally, with via stacks down to the tree units' M6 straps and to the
-spine's M5 and M6 grid. The via stacks' M7 landings stay out of the reserved
-bands. Inside a tree unit, M1 and M2 rails are joined by M5 straps at a 2.7 um
-pitch and M6 straps at 5.4 um, with a denser M5 grid over the SRAMs to meet
-their M4 supply stripes. With M5 at 5.4 um, the drop in walker 0's channel was
+from the die outline. M9 carries alternating VDD and VSS straps, 2 um wide on a
+6.25 um pitch, so that every pad covers two whole straps of its own rail. M8
+straps run horizontally, with via stacks down to the tree units' M6 straps and
+to the spine's M5 and M6 grid. The via stacks' M7 landings stay out of the
+reserved bands. Inside a tree unit, M1 and M2 rails are joined by M5 straps
+at a 2.7 um pitch and M6 straps at 5.4 um, with a denser M5 grid over the
+SRAMs to meet their M4 supply stripes. With M5 at 5.4 um, the drop in walker 0's channel was
 0.938%, above the unit's 0.8%.
 
 The requirements count 1.6 mW for a 256 x 64 SRAM and 2.5 mW for a 256 x 128,
@@ -590,6 +591,7 @@ RTL freeze
 
 The RTL is frozen at commit ``c490bf9``. Both levels were built from it to GDS
 by ``make signoff`` from a clean checkout (tree unit run 7 and top run 8 in
-``runs/runs.rst``). A later change to ``rtl/`` needs a reason from a report, a
-review row or a failing test, named in its commit and in the run record that
-follows it.
+``runs/runs.rst``), and again for release 1.0 from commit ``6072c78`` (tree
+unit run 10 and top run 11), which passed sign-off at both levels. A later
+change to ``rtl/`` needs a reason from a report, a review row or a failing
+test, named in its commit and in the run record that follows it.

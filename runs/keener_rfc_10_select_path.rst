@@ -134,3 +134,31 @@ The fix
 stages repair setup to 100 ps. The tree unit keeps 0. The floorplan cause,
 the spread of the select's loads and the late SRAM clock, stays, and the
 margin pays for it with nine cells.
+
+Result
+------
+
+.. list-table:: Worst setup path of the top, SS
+   :header-rows: 1
+
+   * - Stage
+     - Top run 8
+     - Top run 11 (release build, margin of 100 ps)
+   * - clock tree
+     - +73.1 ps
+     - +100.4 ps
+   * - global route
+     - +4.8 ps
+     - +100.7 ps
+   * - detailed route, before the repair stage
+     - -20.4 ps (24 misses)
+     - +37.4 ps, no miss
+   * - sign-off
+     - +9.5 ps
+     - +50.2 ps, ``read_select[0]`` to ``word_any[55]``
+
+The routed top of the release build met setup before its repair stage. The
+select path is still the worst one, and it still lost 63 ps from global route
+to detailed route, which the margin covered. Top run 10, without the margin,
+routed at +60.0 ps in the repair stage's extraction, so placement differences
+move this path by tens of picoseconds from run to run.

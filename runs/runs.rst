@@ -101,6 +101,16 @@ tree unit views are estimates.
      - not checked
      - not read
      - ``tree_unit_8_pin_buffers.rst``
+   * - 10
+     - release 1.0: clean build of ``6072c78``, full sign-off with
+       ``--release``
+     - +241.9
+     - 0
+     - +11.8
+     - 0
+     - 0 router, 0 in sign-off
+     - 1,585.0
+     - ``release_1_0.rst``
 
 .. list-table:: Top level
    :header-rows: 1
@@ -206,3 +216,13 @@ tree unit views are estimates.
      - 3,825
      - ``keener_rfc_10_unit_inputs.rst``, ``keener_rfc_10_m9_grid.rst``,
        ``keener_rfc_10_select_path.rst``
+   * - 11
+     - release 1.0: clean build of ``6072c78``, setup repair margin of 100 ps,
+       full sign-off with ``--release``
+     - +50.2
+     - 0
+     - +5.6
+     - 0
+     - 0 router, 0 in sign-off
+     - 3,821.5
+     - ``release_1_0.rst``
