@@ -189,10 +189,25 @@ From ``scripts/stage_times.py`` on the build, in minutes:
      - 1.4
      - 3.2
 
+make signoff again on the same build
+------------------------------------
+
+After the figures were recorded and the recipe fixed, the clone was moved to
+commit ``130cf85`` (no input of the flow changed, and no stage ran again:
+"Nothing to be done for 'synth'") and ``make -k -j2 signoff NUM_CORES=8``
+ran again from 05:36 to 06:14. It ended with exit code 0::
+
+  SIGNOFF PASS tree_unit: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS keener_rfc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+and every own check passed with the figures above (XCHECK PASS, SCAN SHIFT
+PASS at both levels, SLVT SHARE PASS 17.89%, floorplan check all passed,
+flat timing PASS, IR maps PASS at both levels).
+
 What was not run
 ----------------
 
-``make signoff`` itself did not give SIGNOFF PASS at either level: the
-tree unit's ``record`` failed on its moved figures, and the top's sign-off
-did not run. No second clean build was made after the figures were recorded
-and the recipe fixed.
+No second build from an empty folder was made after the figures were
+recorded, so ``make signoff`` has not been seen to pass from a clean
+checkout in one go; it passed on the release build once the record was
+written.

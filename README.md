@@ -37,7 +37,7 @@ on it. The testbench figures are the sign-off bench check's.
 | Tree unit cells | 22,000 planned, at most 44,000 | 9,804 synthesized | sign-off |
 | Top cells | 15,000 planned, at most 30,000 | 23,134 synthesized; 28,329 placed | sign-off |
 | SLVT share | at most 35% of cells | 17.89% of the chip | `scripts/slvt_share.py` |
-| Outline | aspect 1:1 to 1.3:1, the frozen outline | die 289.278 x 360.720 um (104,350 um2), aspect 1.25; tree unit 107.136 x 174.420 um (18,687 um2) | sign-off goals |
+| Outline | aspect 1:1 to 1.3:1, the frozen outline | die 289.278 x 360.720 um (104,348 um2), aspect 1.25; tree unit 107.136 x 174.420 um (18,687 um2) | sign-off goals |
 | Channels between units | at most 12 um | 11.856 um | `scripts/check_floorplan_top.tcl` |
 | Static IR drop at the workload | 0.8% in a tree unit, 1.6% at the top | tree unit 0.311% VDD, 0.214% VSS; top 0.763% VDD, 1.313% VSS | sign-off |
 | Static IR drop at 1.25 times the workload | 3% over both levels | tree unit 0.506% VDD, 0.228% VSS (its share: 1.0%); top 0.873% VDD, 1.544% VSS (its share: 2.0%); over both levels 1.379% VDD, 1.772% VSS | `scripts/ir_map.py` |
@@ -77,10 +77,11 @@ Closed:
 Open:
 - `make signoff` on the release commit did not itself end in SIGNOFF PASS:
   the tree unit's `record` check failed because its figures had moved, and
-  the top's sign-off, which then depended on it, did not run. The verdicts
-  above come from the record and release runs on the same build
-  (`runs/release_1_0.rst`). The recipe now runs the top's sign-off whatever
-  the tree unit's verdict, and no clean build has been made since.
+  the top's sign-off, which then depended on it, did not run. After the
+  figures were recorded and the recipe fixed, `make -k signoff` at commit
+  `130cf85` on the same build gave SIGNOFF PASS at both levels with every
+  own check passing, with no stage run again (`runs/release_1_0.rst`). No
+  build from an empty folder has been made since.
 - Margins are thin at FF: +5.6 ps of hold at the top and +4.0 ps flat across
   both levels, inside a tree unit.
 - The staging read select into `u_issue.word_any` is still the worst setup
