@@ -195,7 +195,7 @@ make signoff again on the same build
 After the figures were recorded and the recipe fixed, the clone was moved to
 commit ``130cf85`` (no input of the flow changed, and no stage ran again:
 "Nothing to be done for 'synth'") and ``make -k -j2 signoff NUM_CORES=8``
-ran again from 05:36 to 06:14. It ended with exit code 0::
+ran again from 05:36 to 06:11. It ended with exit code 0::
 
   SIGNOFF PASS tree_unit: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS keener_rfc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
