@@ -163,3 +163,4 @@ include flow/keener_rfc.mk
 include mk/picture.mk
 include mk/checks.mk
 include mk/handoff.mk
+include mk/eco.mk

@@ -87,8 +87,15 @@ most 16 bursts are outstanding.
 
 ``m_axi_rready`` is high whenever the core domain is out of reset (from the
 third ``core_clk`` edge after ``core_rst_n`` rises), since every beat of an
-outstanding burst has a place to go. The master does not check
-``m_axi_rlast`` against its own beat count.
+outstanding burst has a place to go. The master counts the beats of each
+burst itself, from its own ``ARLEN``, and checks ``m_axi_rlast`` against that
+count. A beat whose ``m_axi_rlast`` is high before the burst's last beat, or
+low on its last beat, sets ``STATUS.RLAST_ERROR`` until the next start. The
+beat is stored and counted as any other, so the burst still ends after the
+number of beats that the master asked for, and the frame goes on. The check
+applies to model and window bursts alike. This check belongs to release 1.1,
+whose ECO is not yet signed off; the release 1.0 netlist does not read
+``m_axi_rlast``.
 
 A beat with an error response (``SLVERR`` or ``DECERR``) is stored as returned,
 the frame goes on, and ``STATUS.AXI_ERROR`` is set until the next start.
@@ -219,7 +226,8 @@ Unmapped addresses read as 0 and ignore writes.
      - R
      - 0
      - bit 0 ``BUSY``, bit 1 ``DONE``, bit 2 ``AXI_ERROR``, bit 3
-       ``MODEL_VALID``, bit 4 ``LOCKSTEP_ERROR``
+       ``MODEL_VALID``, bit 4 ``LOCKSTEP_ERROR``, bit 5 ``RLAST_ERROR``
+       (release 1.1)
    * - 2
      - ``FRAME_BASE``
      - RW
@@ -278,9 +286,22 @@ Unmapped addresses read as 0 and ignore writes.
    * - ``LOCKSTEP_ERROR``
      - when the four tree units return different pixel tags in one cycle
      - by a start
+   * - ``RLAST_ERROR``
+     - by a read beat whose ``m_axi_rlast`` disagrees with the master's own
+       count of its burst
+     - by a start
 
 ``LOCKSTEP_ERROR`` guards the lockstep of the units and is never set in normal
 operation.
+
+``RLAST_ERROR`` is added by the ECO of release 1.1 and reads 0 in release
+1.0. It reads 1 from the
+second ``core_clk`` edge after the edge that transfers the faulty beat, and a
+read of ``STATUS`` in between returns either value. When the last read beat of
+a frame is the faulty one, the bit is set before ``DONE`` rises. A beat with
+an error response and a wrong ``m_axi_rlast`` sets ``AXI_ERROR`` and
+``RLAST_ERROR`` together. A core reset clears the bit, as it clears the other
+status bits.
 
 Requests meeting one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,6 +317,11 @@ Requests meeting one resource
        frame keeps the values copied at its start
    * - ``START`` while ``BUSY`` is set
      - ignored; the running frame goes on and ``LOAD_MODEL`` is ignored too
+   * - a taken ``START`` and a read beat with a wrong ``m_axi_rlast`` in one
+       cycle
+     - the start wins and ``RLAST_ERROR`` reads 0; this cannot happen within a
+       frame, because every beat of a frame arrives while ``BUSY`` is set and
+       ``START`` is ignored then
    * - a read of ``STATUS`` or ``TILE_COUNT`` in the cycle that the core updates
        it
      - returns the value either before or after the update

@@ -4,8 +4,13 @@ KEENER-RFC design plan
 KEENER-RFC labels every foreground pixel of a depth frame with one of 31 body
 parts. A forest of four decision trees is evaluated, one tree in each of four
 hardened tree units, and a vote merges the four results. The block is built in
-ASAP7 for 800 MHz (1.25 ns at the SS corner, 0.63 V, 100 C) and holds about
-103,000 placed cells and 36 SRAM macros. The depth feature, the foreground
+ASAP7 for 800 MHz (1.25 ns at the SS corner, 0.63 V, 100 C) and holds 36 SRAM
+macros and 80,349 placed cells: 13,005 in each tree unit and 28,329 at the top,
+as placed by the release 1.0 build. The plan was sized for about 103,000 cells
+(22,000 in each tree unit and 15,000 at the top). The tree units came out 41%
+smaller and the top 89% larger than that estimate, and the block as a whole
+22% smaller, so the outlines follow the measured cells and not the estimate.
+The depth feature, the foreground
 filtering and the vote follow *Random Decision Tree Body Part Recognition Using
 FPGAs*, sections 2 and 5.
 

@@ -81,6 +81,7 @@ def mutate(files, root, case, work):
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset simulation of the RTL top in Icarus Verilog")
     parser.add_argument("--root", default=ROOT, help="project root holding design.json")
+    parser.add_argument("--design", help="design description, if not the root's design.json; its paths count from the root")
     parser.add_argument("--work", help="build folder (default build/checks/xcheck, or xcheck_bad with --bad)")
     parser.add_argument("--bad", help="bad input: a file of tests/cases naming one RTL line to remove")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each tool")
@@ -95,7 +96,7 @@ def main():
     os.makedirs(work, exist_ok=True)
     root = os.path.abspath(arguments.root)
     try:
-        with open(os.path.join(root, "design.json")) as handle:
+        with open(arguments.design or os.path.join(root, "design.json")) as handle:
             design = json.load(handle)
         top = design["top"]
         files = list(design["files"])

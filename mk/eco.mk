@@ -1,0 +1,43 @@
+# Release 1.1 ECO: RLAST check on the routed 1.0 top
+
+# The frozen design's sources stay as they are. The patches in eco/ are
+# applied to a copy, which the ECO synthesizes and signs off.
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_COPY = build/eco/source
+ECO_COPY_INPUTS = design.json $(shell $(PYTHON) -c \
+  "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files'] + [d['model']]))") \
+  $(ECO_PATCHES) eco/describe.py
+ECO_STAMPS = build/eco/stamps
+
+$(ECO_STAMPS)/source: FORCE
+	$(call update_stamp,$(ECO_COPY_INPUTS))
+
+$(ECO_COPY)/design.json: $(ECO_STAMPS)/source
+	rm -rf $(ECO_COPY)
+	mkdir -p $(ECO_COPY)
+	cp -r rtl tb model $(ECO_COPY)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_COPY) < $$patch || exit 1; done
+	$(PYTHON) eco/describe.py design.json $(ECO_COPY) $@
+
+.PHONY: eco-source
+eco-source: $(ECO_COPY)/design.json
+
+# Synthesis of the patched copy, as the top's flow synthesizes, in a flow
+# variant of its own
+ECO_VARIANT = rlast
+ECO_RESULTS = $(KEENER_RFC_WORK)/results/asap7/keener_rfc/$(ECO_VARIANT)
+ECO_TREE_UNIT_RTL = $(addprefix $(ROOT)/$(ECO_COPY)/rtl/,tree_unit.sv walker%.sv node_%.sv window_%.sv tree_%.sv)
+ECO_RTL = $(filter-out $(ECO_TREE_UNIT_RTL),$(wildcard $(ROOT)/$(ECO_COPY)/rtl/*.sv))
+ECO_ORFS = $(KEENER_RFC_ORFS) FLOW_VARIANT=$(ECO_VARIANT)
+
+# Only the RTL and its patch restart synthesis, not the bench's patch.
+ECO_RTL_PATCH = eco/rlast_error_rtl.patch
+$(ECO_STAMPS)/synth: FORCE
+	$(call update_stamp,rtl/*.sv $(ECO_RTL_PATCH) constraints/keener_rfc.sdc flow/keener_rfc/config.mk $(FLOW_SETTINGS))
+
+$(ECO_RESULTS)/1_2_yosys.v: $(ECO_STAMPS)/synth $(KEENER_RFC_TREE_VIEWS) | $(ECO_COPY)/design.json
+	$(ECO_ORFS) clean_synth
+	$(ECO_ORFS) synth VERILOG_FILES='$(ECO_RTL)'
+
+.PHONY: eco-synth
+eco-synth: $(ECO_RESULTS)/1_2_yosys.v

@@ -80,8 +80,21 @@ Open:
   the top's sign-off, which then depended on it, did not run. After the
   figures were recorded and the recipe fixed, `make -k signoff` at commit
   `130cf85` on the same build gave SIGNOFF PASS at both levels with every
-  own check passing, with no stage run again (`runs/release_1_0.rst`). No
-  build from an empty folder has been made since.
+  own check passing, with no stage run again (`runs/release_1_0.rst`).
+  A later `make -k -j2 signoff NUM_CORES=8` on a clean clone of `bfdca8f`
+  with an empty build folder then gave SIGNOFF PASS at both levels (28 and
+  29 checks) and passed every own check (four-state reset, scan shift at both
+  levels, floorplan, flat timing, IR maps), in about 3 hours 23 minutes of
+  wall time beside other work on the machine. Its `--release` runs and its
+  figures have not been compared with the release record yet.
+- Release 1.1 is not done. It adds `STATUS.RLAST_ERROR`, the check of
+  `m_axi_rlast` against the master's own burst count, as an ECO on the routed
+  1.0 top (`doc/interface.rst`). The RTL and testbench changes are patches in
+  `eco/`, which `make eco-source` applies to a copy in `build/eco/source`, and
+  `make eco-synth` synthesizes that copy in the flow variant `rlast`. The
+  ECO stage on the routed database, its sign-off
+  (`signoff/keener_rfc_eco.toml`, which has no `[frozen]` exceptions listed
+  yet), its run record and the release build have not been made.
 - Margins are thin at FF: +5.6 ps of hold at the top and +4.0 ps flat across
   both levels, inside a tree unit.
 - The staging read select into `u_issue.word_any` is still the worst setup
