@@ -92,6 +92,11 @@ Open:
   1.0 top (`doc/interface.rst`). The RTL and testbench changes are patches in
   `eco/`, which `make eco-source` applies to a copy in `build/eco/source`, and
   `make eco-synth` synthesizes that copy in the flow variant `rlast`. The
+  bench patch adds an RLAST fault mode to the AXI4 memory model, used by the
+  existing error run; on the patched copy `signoff run
+  signoff/keener_rfc_eco.toml --only lock,design,bench` passes (twelve runs,
+  bench_tile_cycles 10,871), while coverage, mutants and gate-level runs of
+  the patched copy have not been run. The
   ECO stage on the routed database, its sign-off
   (`signoff/keener_rfc_eco.toml`, which has no `[frozen]` exceptions listed
   yet), its run record and the release build have not been made.
