@@ -10,7 +10,7 @@ diff -u a/tb/axi_memory_model.sv b/tb/axi_memory_model.sv
    } burst_t;
  
    // Settings written by the test
-@@ -33,6 +35,17 @@
+@@ -33,6 +35,18 @@
    int     gap_max = 0;
    int     error_frame_beat = -1;
    logic [1:0] error_response = 2'b10;
@@ -25,10 +25,11 @@ diff -u a/tb/axi_memory_model.sv b/tb/axi_memory_model.sv
 +  bit     rlast_fault_error = 0;
 +  bit     rlast_fault_hold = 0;
 +  bit     rlast_fault_release = 0;
++
    bit     model_reads_allowed = 0;
    bit     frame_reads_allowed = 0;
    longint model_base = 0;
-@@ -48,6 +61,10 @@
+@@ -48,6 +62,10 @@
    int     frame_beats = 0;
    int     boundary_splits = 0;
    int     errors_sent = 0;
@@ -39,7 +40,7 @@ diff -u a/tb/axi_memory_model.sv b/tb/axi_memory_model.sv
    realtime first_frame_read_ns = -1.0;
    int     cycles_out_of_reset = 0;
  
-@@ -112,6 +129,8 @@
+@@ -112,6 +130,8 @@
      burst.beats = int'(arlen) + 1;
      burst.ready_cycle = cycle + latency + random_below(latency_spread + 1);
      burst.frame_read = frame_hit && !model_hit;
@@ -48,7 +49,7 @@ diff -u a/tb/axi_memory_model.sv b/tb/axi_memory_model.sv
      pending.push_back(burst);
      outstanding++;
      if (outstanding > outstanding_peak)
-@@ -120,13 +139,48 @@
+@@ -120,13 +140,55 @@
        report_error($sformatf("%0d bursts outstanding, at most 16 allowed", outstanding));
    endfunction
  
@@ -58,6 +59,8 @@ diff -u a/tb/axi_memory_model.sv b/tb/axi_memory_model.sv
 +    int chosen;
 +    bit early;
 +    int beats;
++    string fault;
++    string kind;
 +    pending[0].examined = 1;
 +    beats = pending[0].beats;
 +    first = (pending[0].frame_read ? frame_beats : model_beats) + 1;
@@ -72,8 +75,13 @@ diff -u a/tb/axi_memory_model.sv b/tb/axi_memory_model.sv
 +    else begin
 +      pending[0].fault_beat = early ? beats - 2 : beats - 1;
 +      chosen = -1;
-+      $display("  memory: RLAST %s on the %s burst at %h of %0d beats", early ? "raised early" : "dropped",
-+               pending[0].frame_read ? "window" : "model", 32'(pending[0].address), beats);
++      fault = "dropped";
++      if (early)
++        fault = "raised early";
++      kind = "model";
++      if (pending[0].frame_read)
++        kind = "window";
++      $display("  memory: RLAST %s on the %s burst at %h of %0d beats", fault, kind, 32'(pending[0].address), beats);
 +    end
 +    if (pending[0].frame_read)
 +      rlast_window_beat = chosen;
@@ -98,7 +106,7 @@ diff -u a/tb/axi_memory_model.sv b/tb/axi_memory_model.sv
      if (pending[0].frame_read) begin
        frame_beats++;
        if (frame_beats == error_frame_beat) begin
-@@ -146,6 +200,7 @@
+@@ -146,6 +208,7 @@
        beat_index = 0;
        gap_left = 0;
        address_waiting = 0;
@@ -106,7 +114,7 @@ diff -u a/tb/axi_memory_model.sv b/tb/axi_memory_model.sv
        cycles_out_of_reset = 0;
        last_burst_end = -1;
        arready_q <= 1'b1;
-@@ -172,9 +227,16 @@
+@@ -172,9 +235,16 @@
        held_size = arsize;
        held_burst = arburst;
  
@@ -125,7 +133,7 @@ diff -u a/tb/axi_memory_model.sv b/tb/axi_memory_model.sv
            void'(pending.pop_front());
            outstanding--;
            beat_index = 0;
-@@ -196,7 +258,16 @@
+@@ -196,7 +266,16 @@
            gap_left--;
            rvalid_q <= 1'b0;
          end else if (pending.size() > 0 && cycle >= pending[0].ready_cycle) begin
@@ -186,20 +194,16 @@ diff -u a/tb/keener_rfc_tb.sv b/tb/keener_rfc_tb.sv
      expect_register(TILE_COUNT, 32'(frame_tiles), "tiles at the end of the frame");
      u_memory.frame_reads_allowed = 0;
      u_memory.model_reads_allowed = 0;
-@@ -287,9 +288,9 @@
-   endtask
- 
-   function automatic void print_memory_summary();
--    $display("  memory: %0d bursts, %0d frame beats, %0d model beats, peak %0d outstanding, %0d 4 KB splits, %0d errors sent",
--             u_memory.bursts, u_memory.frame_beats, u_memory.model_beats, u_memory.outstanding_peak,
--             u_memory.boundary_splits, u_memory.errors_sent);
-+    $display({"  memory: %0d bursts, %0d frame beats, %0d model beats, peak %0d outstanding, %0d 4 KB splits, ",
-+              "%0d errors sent, %0d RLAST faults sent"}, u_memory.bursts, u_memory.frame_beats, u_memory.model_beats,
-+             u_memory.outstanding_peak, u_memory.boundary_splits, u_memory.errors_sent, u_memory.rlast_faults_sent);
+@@ -290,6 +291,8 @@
+     $display("  memory: %0d bursts, %0d frame beats, %0d model beats, peak %0d outstanding, %0d 4 KB splits, %0d errors sent",
+              u_memory.bursts, u_memory.frame_beats, u_memory.model_beats, u_memory.outstanding_peak,
+              u_memory.boundary_splits, u_memory.errors_sent);
++    if (u_memory.rlast_faults_sent > 0)
++      $display("  memory: %0d RLAST faults sent", u_memory.rlast_faults_sent);
    endfunction
  
    // Overwrite the own pixels of one tile with background
-@@ -332,7 +333,7 @@
+@@ -332,7 +335,7 @@
          first_tile_bursts = u_memory.frame_bursts;
        end
      join_none
@@ -208,7 +212,7 @@ diff -u a/tb/keener_rfc_tb.sv b/tb/keener_rfc_tb.sv
      if (u_stream.tile_end_cycle.size() < 4) begin
        report_error("fewer than four tiles ended");
        return;
-@@ -368,7 +369,7 @@
+@@ -368,7 +371,7 @@
      u_memory.latency = 100;
      configure(frame, 0);
      start_frame(frame, 0, 1'b1);
@@ -217,7 +221,7 @@ diff -u a/tb/keener_rfc_tb.sv b/tb/keener_rfc_tb.sv
      if (u_stream.tile_end_cycle.size() < 4) begin
        report_error("fewer than four tiles ended");
        return;
-@@ -388,7 +389,7 @@
+@@ -388,7 +391,7 @@
      end
      configure(frame, 0);
      start_frame(frame, 0, 1'b0);
@@ -226,7 +230,7 @@ diff -u a/tb/keener_rfc_tb.sv b/tb/keener_rfc_tb.sv
      print_memory_summary();
    endtask
  
-@@ -433,7 +434,7 @@
+@@ -433,7 +436,7 @@
      guard_frame(frame, 256);
      configure(frame, model_base);
      start_frame(frame, model_base, 1'b1);
@@ -235,7 +239,7 @@ diff -u a/tb/keener_rfc_tb.sv b/tb/keener_rfc_tb.sv
  
      // Small frames with a new model, then the same model kept
      model_base = 32'h0002_0000 + 16 * random_below(256);
-@@ -444,7 +445,7 @@
+@@ -444,7 +447,7 @@
        guard_frame(frame, 64);
        configure(frame, model_base);
        start_frame(frame, model_base, index == 0);
@@ -244,7 +248,7 @@ diff -u a/tb/keener_rfc_tb.sv b/tb/keener_rfc_tb.sv
      end
      print_memory_summary();
    endtask
-@@ -471,7 +472,7 @@
+@@ -471,7 +474,7 @@
          report_error("a side or corner of the window has no probe beyond it");
      if (probe_background_count == 0)
        report_error("no probe reads background");
@@ -253,7 +257,7 @@ diff -u a/tb/keener_rfc_tb.sv b/tb/keener_rfc_tb.sv
    endtask
  
    // Rows across 4 KB boundaries and the 64 MB boundary, a width of 32k + 33 and a height of 32k + 34, with guarded
-@@ -487,7 +488,7 @@
+@@ -487,7 +490,7 @@
      u_memory.arready_wait_percent = 10;
      configure(frame, 0);
      start_frame(frame, 0, 1'b1);
@@ -262,7 +266,7 @@ diff -u a/tb/keener_rfc_tb.sv b/tb/keener_rfc_tb.sv
      if (u_memory.boundary_splits == 0)
        report_error("no window row was split at a 4 KB boundary");
      print_memory_summary();
-@@ -506,16 +507,70 @@
+@@ -506,16 +509,73 @@
      u_stream.long_stall_max = 700;
      configure(frame, 0);
      start_frame(frame, 0, 1'b1);
@@ -291,8 +295,12 @@ diff -u a/tb/keener_rfc_tb.sv b/tb/keener_rfc_tb.sv
 +    int faults;
 +    int reads;
 +    logic [31:0] status;
++    string bits;
 +    limit = $realtime + 1000.0 * timeout_us;
 +    faults = u_memory.rlast_faults_sent;
++    bits = "RLAST_ERROR";
++    if (axi_error_too)
++      bits = "RLAST_ERROR and AXI_ERROR";
 +    u_memory.rlast_fault_hold = 1;
 +
 +    // Read STATUS while the faulty beat has not been transferred
@@ -301,8 +309,7 @@ diff -u a/tb/keener_rfc_tb.sv b/tb/keener_rfc_tb.sv
 +      read_register(STATUS, status);
 +      reads++;
 +      if (status[RLAST_ERROR] || (axi_error_too && status[AXI_ERROR]))
-+        report_error($sformatf("STATUS %h before the faulty beat, expected RLAST_ERROR%s clear", status,
-+                               axi_error_too ? " and AXI_ERROR" : ""));
++        report_error($sformatf("STATUS %h before the faulty beat, expected %s clear", status, bits));
 +    end while (!u_memory.rlast_fault_waiting && $realtime < limit);
 +    if (!u_memory.rlast_fault_waiting) begin
 +      report_error("the burst with the RLAST fault never came up");
@@ -314,17 +321,17 @@ diff -u a/tb/keener_rfc_tb.sv b/tb/keener_rfc_tb.sv
 +    u_memory.rlast_fault_release = 1;
 +    while (u_memory.rlast_faults_sent == faults && $realtime < limit)
 +      @(posedge core_clk);
-+    repeat (2)
++    while ($realtime < u_memory.rlast_fault_ns + 2.0 * core_period_ns - 0.01)
 +      @(posedge core_clk);
 +    began = $realtime;
 +    read_register(STATUS, status);
 +    if (u_memory.rlast_faults_sent != faults + 1)
 +      report_error("the faulty beat was not transferred after its release");
 +    else if (!status[RLAST_ERROR] || (axi_error_too && !status[AXI_ERROR]))
-+      report_error($sformatf("STATUS %h in a read begun %0.2f ns after the faulty beat, expected RLAST_ERROR%s set",
-+                             status, began - u_memory.rlast_fault_ns, axi_error_too ? " and AXI_ERROR" : ""));
-+    $display("  RLAST_ERROR clear in %0d reads before the faulty beat at %0.1f ns, set in a read begun %0.2f ns later",
-+             reads, u_memory.rlast_fault_ns, began - u_memory.rlast_fault_ns);
++      report_error($sformatf("STATUS %h in a read begun %0.2f ns after the faulty beat, expected %s set", status,
++                             began - u_memory.rlast_fault_ns, bits));
++    $display("  %s clear in %0d reads before the faulty beat at %0.1f ns, STATUS %h in a read begun %0.2f ns later",
++             bits, reads, u_memory.rlast_fault_ns, status, began - u_memory.rlast_fault_ns);
 +    u_memory.rlast_fault_hold = 0;
 +  endtask
 +
@@ -336,7 +343,7 @@ diff -u a/tb/keener_rfc_tb.sv b/tb/keener_rfc_tb.sv
      frame = make_frame(32'h0001_0000, 224, 98, 65);
      reference::write_random_model(0, MODEL_MIXED);
      reference::write_random_frame(frame, 25, 10, 8000);
-@@ -527,25 +582,63 @@
+@@ -527,25 +587,63 @@
      u_memory.arready_wait_percent = 30;
      u_memory.gap_percent = 8;
      u_memory.gap_max = 100;
@@ -407,7 +414,7 @@ diff -u a/tb/keener_rfc_tb.sv b/tb/keener_rfc_tb.sv
    endtask
  
    // Core reset alone: during a walk, between reg_ack and reg_req falling, and before an access
-@@ -632,7 +725,7 @@
+@@ -632,7 +730,7 @@
      end
      configure(dense, 0);
      start_frame(dense, 0, 1'b1);
@@ -416,7 +423,7 @@ diff -u a/tb/keener_rfc_tb.sv b/tb/keener_rfc_tb.sv
  
      // Access in the first cycle after a reset, then a whole frame
      $display("  access in the first cycle after a core reset, then a new frame");
-@@ -645,7 +738,7 @@
+@@ -645,7 +743,7 @@
      expect_register(MODEL_BASE, 32'h0000_8000, "MODEL_BASE written in the first cycle after core reset");
      configure(frame, 32'h0000_8000);
      start_frame(frame, 32'h0000_8000, 1'b0);
@@ -425,7 +432,7 @@ diff -u a/tb/keener_rfc_tb.sv b/tb/keener_rfc_tb.sv
    endtask
  
    // Register reset alone, in mid access and mid frame
-@@ -699,9 +792,9 @@
+@@ -699,9 +797,9 @@
      u_register.wait_ack_high(seen);
      value = reg_rdata;
      u_register.end_access();
@@ -438,7 +445,7 @@ diff -u a/tb/keener_rfc_tb.sv b/tb/keener_rfc_tb.sv
    endtask
  
    // Reset values, read-back, unmapped addresses, START while BUSY, config during a frame, model loads
-@@ -748,8 +841,8 @@
+@@ -748,8 +846,8 @@
      frame = make_frame(32'h0001_0000, 128, 0, 5);
      configure(frame, 32'h0000_8000);
      start_frame(frame, 32'h0000_8000, 1'b1);
@@ -449,7 +456,7 @@ diff -u a/tb/keener_rfc_tb.sv b/tb/keener_rfc_tb.sv
  
      // START while BUSY and new configuration during a frame
      $display("  START while BUSY and configuration writes during a frame");
-@@ -768,19 +861,19 @@
+@@ -768,19 +866,19 @@
      expect_register(FRAME_WIDTH, 32'd40, "FRAME_WIDTH written during a frame");
      expect_register(FRAME_HEIGHT, 32'd20, "FRAME_HEIGHT written during a frame");
      expect_register(MODEL_BASE, 32'h0004_0000, "MODEL_BASE written during a frame");
@@ -474,7 +481,7 @@ diff -u a/tb/keener_rfc_tb.sv b/tb/keener_rfc_tb.sv
  
      // Core reset clears MODEL_VALID, so the next start reloads
      $display("  core reset clears MODEL_VALID");
-@@ -790,7 +883,7 @@
+@@ -790,7 +888,7 @@
      expect_register(STATUS, 32'h0, "STATUS after core reset");
      configure(next_frame, 32'h0004_0000);
      start_frame(next_frame, 32'h0004_0000, 1'b0);
@@ -483,7 +490,7 @@ diff -u a/tb/keener_rfc_tb.sv b/tb/keener_rfc_tb.sv
    endtask
  
    // Committed cases, against their expected stream and the bench's prediction
-@@ -849,7 +942,7 @@
+@@ -849,7 +947,7 @@
        end
        configure(frame, longint'(settings[4]));
        write_register(CONTROL, 32'h3);

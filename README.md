@@ -95,8 +95,10 @@ Open:
   bench patch adds an RLAST fault mode to the AXI4 memory model, used by the
   existing error run; on the patched copy `signoff run
   signoff/keener_rfc_eco.toml --only lock,design,bench` passes (twelve runs,
-  bench_tile_cycles 10,871), while coverage, mutants and gate-level runs of
-  the patched copy have not been run. The
+  bench_tile_cycles 10,871), and `--only coverage,mutants` passes (lines
+  99.5%, branches 98.9%, mutants 29 of 30 and 19 of 20). The gate-level check
+  passes its twelve runs on the patched synthesis but stops without the ECO's
+  final database, which does not exist yet. The
   ECO stage on the routed database, its sign-off
   (`signoff/keener_rfc_eco.toml`, which has no `[frozen]` exceptions listed
   yet), its run record and the release build have not been made.
