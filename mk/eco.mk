@@ -41,3 +41,35 @@ $(ECO_RESULTS)/1_2_yosys.v: $(ECO_STAMPS)/synth $(KEENER_RFC_TREE_VIEWS) | $(ECO
 
 .PHONY: eco-synth
 eco-synth: $(ECO_RESULTS)/1_2_yosys.v
+
+# ECO stage
+# The changed registers' cones are copied from the patched RTL's synthesis
+# into the routed, signed-off 1.0 top, which is placed and routed again only
+# where the cones join it.
+ECO_STAGE_SCRIPTS = flow/keener_rfc/eco_rlast.tcl flow/keener_rfc/eco_cones.py scripts/slvt_share.py
+ECO_STAGE_REGISTERS = u_tile_fetcher.u_read.beat_last u_control.rlast_error_flag u_control.read_data[5]
+ECO_STAGE_SETTINGS = ECO_PREFIX=rlast_eco ECO_HOLD_MARGIN=10
+ECO_LOGS = $(KEENER_RFC_WORK)/logs/asap7/keener_rfc/$(ECO_VARIANT)
+
+# The registers and margin are inputs of the stage too.
+$(ECO_STAMPS)/stage: FORCE
+	@mkdir -p $(dir $@)
+	@{ cd $(ROOT) && sha256sum $(ECO_STAGE_SCRIPTS) && echo "$(ECO_STAGE_SETTINGS) $(ECO_STAGE_REGISTERS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: eco stage inputs changed"; fi
+
+$(ECO_RESULTS)/6_1_fill.odb: $(KEENER_RFC_ECO)/6_final.gds $(ECO_RESULTS)/1_2_yosys.v $(ECO_STAMPS)/stage
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	$(ECO_TIME) -o $(ECO_LOGS)/eco_rlast_elapsed.log \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/keener_rfc/eco_rlast.tcl RUN_LOG_NAME_STEM=eco_rlast \
+	  ECO_SOURCE_DIR=$(KEENER_RFC_ECO) ECO_NETLIST=$(ECO_RESULTS)/1_2_yosys.v \
+	  ECO_REFERENCE=$(KEENER_RFC_RESULTS)/1_2_yosys.v ECO_REGISTERS='$(ECO_STAGE_REGISTERS)' \
+	  ECO_CONES=$(ROOT)/flow/keener_rfc/eco_cones.py ECO_PYTHON=$(PYTHON) $(ECO_STAGE_SETTINGS)
+	cat $(ECO_LOGS)/eco_rlast_elapsed.log
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report
+	$(ECO_ORFS) do-gds
+
+.PHONY: keener_rfc_eco-final
+keener_rfc_eco-final: $(ECO_RESULTS)/6_final.gds

@@ -98,10 +98,17 @@ Open:
   bench_tile_cycles 10,871), and `--only coverage,mutants` passes (lines
   99.5%, branches 98.9%, mutants 29 of 30 and 19 of 20). The gate-level check
   passes its twelve runs on the patched synthesis but stops without the ECO's
-  final database, which does not exist yet. The
-  ECO stage on the routed database, its sign-off
-  (`signoff/keener_rfc_eco.toml`, which has no `[frozen]` exceptions listed
-  yet), its run record and the release build have not been made.
+  final database, which does not exist yet. The ECO stage
+  (`flow/keener_rfc/eco_rlast.tcl` with `flow/keener_rfc/eco_cones.py`,
+  `make keener_rfc_eco-final`) has run once, by hand, on a copy of the
+  routed top of the clean 1.0 build of `bfdca8f`, from a revision before two
+  fixes to its reports. That run added 225 cells, removed 5, moved no start
+  cell, rerouted 335 nets with 0 router violations, and left setup at +50.2 ps
+  (SS) and hold at +5.9 ps (FF) on extracted wires, in 34 minutes. It has not
+  run through make, and its sign-off has not run. The
+  sign-off of the changed top (`signoff/keener_rfc_eco.toml`, which has no
+  `[frozen]` exceptions listed yet), its run record and the release build
+  have not been made.
 - Margins are thin at FF: +5.6 ps of hold at the top and +4.0 ps flat across
   both levels, inside a tree unit.
 - The staging read select into `u_issue.word_any` is still the worst setup
