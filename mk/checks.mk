@@ -55,11 +55,44 @@ signoff-tree_unit: tree_unit-abstract
 signoff-keener_rfc: tree_unit-abstract keener_rfc-eco
 	signoff run signoff/keener_rfc.toml -j $(NUM_CORES)
 
+# release 1.1: the changed top, with the patched copy's design description
+.PHONY: signoff-keener_rfc_eco
+signoff-keener_rfc_eco: tree_unit-abstract keener_rfc_eco-final eco-source
+	signoff run signoff/keener_rfc_eco.toml -j $(NUM_CORES)
+
 # own checks, each a target of its own so that make -k runs them all
 OWN_CHECKS = own-xcheck own-slvt own-scan-tree_unit own-scan-keener_rfc \
   own-floorplan-keener_rfc flat-timing ir-maps
 .PHONY: own-checks $(OWN_CHECKS)
 own-checks: $(OWN_CHECKS)
+
+# the same own checks on the changed top of release 1.1
+OWN_CHECKS_ECO = own-xcheck-eco own-slvt-eco own-scan-keener_rfc_eco \
+  own-floorplan-keener_rfc_eco flat-timing-eco ir-map-keener_rfc_eco
+.PHONY: own-checks-eco $(OWN_CHECKS_ECO)
+own-checks-eco: $(OWN_CHECKS_ECO)
+own-xcheck-eco: eco-source
+	$(PYTHON) scripts/xcheck.py --design $(ECO_COPY)/design.json --work build/checks/xcheck_eco
+own-slvt-eco: tree_unit-abstract keener_rfc_eco-final
+	$(PYTHON) scripts/slvt_share.py $(TREE_UNIT_ECO)/6_final.v $(ECO_RESULTS)/6_final.v \
+	  --work build/checks/slvt_share_eco
+own-scan-keener_rfc_eco: tree_unit-abstract keener_rfc_eco-final
+	$(PYTHON) scripts/scan_shift.py --netlist $(ECO_RESULTS)/6_final.v \
+	  --netlist $(TREE_UNIT_ECO)/6_final.v --chains 23 --work build/checks/scan_shift_keener_rfc_eco
+own-floorplan-keener_rfc_eco: keener_rfc_eco-final
+	FLOORPLAN_ODB=$(ECO_RESULTS)/6_final.odb MAX_ROUTING_LAYER=M7 \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan_top.tcl
+flat-timing-eco: tree_unit-abstract keener_rfc_eco-final
+	$(PYTHON) scripts/flat_timing.py --tree-netlist $(TREE_UNIT_ECO)/6_final.v \
+	  --tree-spef $(TREE_UNIT_ECO)/6_final.spef --top-netlist $(ECO_RESULTS)/6_final.v \
+	  --top-spef $(ECO_RESULTS)/6_final.spef --out build/checks/flat_timing_eco
+ir-map-keener_rfc_eco: tree_unit-abstract keener_rfc_eco-final
+	@test -n "$(call signoff_power,keener_rfc_eco)" || { echo "ir_map: no sign-off power figure for keener_rfc_eco"; exit 1; }
+	$(PYTHON) scripts/ir_map.py --level keener_rfc \
+	  --odb $(ECO_RESULTS)/6_final.odb --spef $(ECO_RESULTS)/6_final.spef \
+	  --workload-mw $(call signoff_power,keener_rfc_eco) \
+	  --macro-lib $(TREE_UNIT_ECO)/tree_unit_typical.lib --macro-mw tree_unit=$(call signoff_power,tree_unit) \
+	  --sources $(KEENER_RFC_SOURCES) --out $(IR_MAP_OUT)/keener_rfc_eco
 own-xcheck:
 	$(PYTHON) scripts/xcheck.py
 own-slvt: tree_unit-abstract keener_rfc-eco
@@ -130,10 +163,14 @@ ir-map-bad-input:
 
 # The top's sign-off runs after the tree unit's, whatever its verdict, since
 # its levels check reads the tree unit's report, and the own checks run after
-# both, since the IR maps take the workload's power from them.
+# both, since the IR maps take the workload's power from them. Release 1.1's
+# ECO starts from the routed 1.0 top of the same build, and its sign-off and
+# own checks follow those of 1.0.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -k signoff-tree_unit keener_rfc-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-keener_rfc || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-keener_rfc_eco || status=1; \
+	$(MAKE) --no-print-directory -k own-checks-eco || status=1; \
 	exit $$status

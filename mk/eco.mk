@@ -71,5 +71,8 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report
 	$(ECO_ORFS) do-gds
 
+# The 1.0 top is built first, as keener_rfc-eco builds it, since its
+# databases are made by the flow's own targets.
 .PHONY: keener_rfc_eco-final
-keener_rfc_eco-final: $(ECO_RESULTS)/6_final.gds
+keener_rfc_eco-final: keener_rfc-eco
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds

@@ -12,7 +12,27 @@ gds = "build/keener_rfc/results/asap7/keener_rfc/rlast/6_final.gds"
 [frozen]
 start = "build/keener_rfc/results/asap7/keener_rfc/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 changes the fan-in of three core_clk registers on the routed 1.0 top and nothing else"
+# placement: the five cells of the 1.0 top that drove only the old read
+# data bit 5 of the register port and no longer drive anything after the
+# change (the ECO stage sweeps them); clock tree: the two registers that the
+# change adds (the RLAST pin register and the sticky status flag), new sinks
+# of core_clk
+except = ["_28942_", "_28943_", "_28944_", "_28945_", "_28946_",
+  "u_tile_fetcher.u_read.beat_last$_DFF_P_", "u_control.rlast_error_flag$_SDFFE_PP0P_"]
+reason = "release 1.1 changes the fan-in of three core_clk registers on the routed 1.0 top and nothing else; the cells that the change removes and the registers it adds are listed under except"
+
+# the ECO's own targets: a local change, with no start cell moved
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 10
 
 # staging SRAMs, and the tree units' own
 [[macro]]
