@@ -161,6 +161,6 @@ ci-tree-place: $(TREE_UNIT_RESULTS)/3_place.odb
 
 include flow/keener_rfc.mk
 include mk/picture.mk
+include mk/eco.mk
 include mk/checks.mk
 include mk/handoff.mk
-include mk/eco.mk

@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it: area and pin counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and
-the design's own hazards. A second reading of the plan later added R12 to R14.
+the design's own hazards. A second reading of the plan later added R12 to R14,
+and the plan of release 1.1 (the RLAST check, made as an ECO on the routed
+release 1.0 top) added R15 to R19.
 Each finding below was fixed in the plan, and the last column names the test
 or run that covers it. Bench runs are named by their plusargs (see the
 testbench in ``tb/``).
@@ -148,3 +150,103 @@ testbench in ``tb/``).
        full.
      - ``+test=gaps``: random read-data gaps of up to 100 cycles over
        background and mixed tiles.
+   * - R15
+     - The sign-off command allows at most twelve testbench runs, and the bench
+       already has twelve. A thirteenth run for the RLAST check would fail the
+       ``design`` check at both levels.
+     - medium
+     - The RLAST fault mode of the AXI4 memory model is used by an existing
+       run, ``+test=gaps``, which already checks ``AXI_ERROR``.
+     - Release 1.1's function checks on the patched copy (``lock``,
+       ``design``, ``bench``): 12 runs; see the release 1.1 record in
+       ``runs/``.
+   * - R16
+     - ``m_axi_rlast`` reaches only the top module; the read channel that
+       counts beats sits two levels down, and the status register in control.
+       A check at the top alone cannot know the master's own count.
+     - high
+     - The RTL patch carries RLAST through ``tile_fetcher`` to
+       ``tile_fetcher_read``, which registers it beside the response and
+       compares it with its own last-beat flag, and carries the error out
+       through ``tile_fetcher`` and ``keener_rfc`` to control's sticky flag.
+     - ``+test=gaps`` with the RLAST faults (cases C1 to C5 below); with the
+       bench patch but without the RTL patch the run fails (8 errors).
+   * - R17
+     - Editing ``rtl/`` in place would make ``make signoff`` re-synthesize and
+       re-route the top before the ECO runs, and would change the tree unit's
+       bench, which lists top files.
+     - high
+     - The RTL and bench changes are patches in ``eco/``, applied by ``make
+       eco-source`` to a copy under ``build/eco/source``, with its own design
+       description and sign-off configuration
+       (``signoff/keener_rfc_eco.toml``). ``rtl/``, ``tb/`` and ``model/`` stay
+       those of release 1.0.
+     - The release 1.1 build: the tree unit and the 1.0 top are built and
+       signed off from unchanged sources before the ECO stage starts.
+   * - R18
+     - The ``frozen`` check's ``placement`` item fails on every start cell
+       that the ECO removes unless it is listed under ``except``.
+     - medium
+     - The ECO stage sweeps only cells that no longer drive anything, reports
+       each by name, and ``signoff/keener_rfc_eco.toml`` lists them under
+       ``except`` with their reason, beside the two added registers.
+     - ``frozen`` in the sign-off of the changed top.
+   * - R19
+     - The new registers sit near the south edge, beside the ``reg_clk`` chain
+       22. On that chain a ``core_clk`` register would shift wrongly on a
+       tester with skewed clocks, while a zero-delay shift simulation passes.
+     - high
+     - The ECO stage stitches each new scan register into the nearest
+       ``core_clk`` chain (16 to 21), ahead of the nearest start register of
+       that chain, and clocks it from an ungated ``core_clk`` net.
+     - The ECO stage's log (chain and clock of each new register), the
+       ``shift`` mode timing of the changed top, and the scan shift check of
+       all 23 chains on its netlist.
+
+Cases of the RLAST check (release 1.1)
+--------------------------------------
+
+Each case was worked through the RTL patch and is covered as named. ``STATUS``
+is read at the second ``core_clk`` edge after the faulty beat, as
+:doc:`interface` (section "Registers", table "Status bits")
+specifies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - #
+     - Case
+     - Outcome
+     - Covered by
+   * - C1
+     - RLAST high one beat early on a model burst, in a frame with a SLVERR
+       beat elsewhere
+     - ``RLAST_ERROR`` and ``AXI_ERROR`` set; the beat is stored and counted,
+       labels and tile counts unchanged
+     - ``+test=gaps``, first faulty frame: clear in every read before the
+       beat, set in the read begun two edges after it
+   * - C2
+     - RLAST low on the last beat of a window burst, on a DECERR beat
+     - both bits set by the one beat; the next start cleared both before it
+     - ``+test=gaps``, second faulty frame, and the check after its start
+   * - C3
+     - RLAST low on the frame's last read beat (the last beat of a model load
+       in a frame of width 0)
+     - ``RLAST_ERROR`` set before ``DONE`` rises
+     - ``+test=gaps``, third faulty frame: the faulty beat is checked to be
+       the load's last
+   * - C4
+     - RLAST high one beat early on a window burst, then a core reset
+     - set, then cleared by the core reset
+     - ``+test=gaps``, fourth faulty frame and the reset after it
+   * - C5
+     - every fault-free burst
+     - ``RLAST_ERROR`` reads 0
+     - every other run: each ``STATUS`` check expects bit 5 clear
+   * - C6
+     - a taken start and a faulty beat in one cycle
+     - the start wins and the bit reads 0
+     - not run: it cannot happen within a frame, since every beat of a frame
+       arrives while ``BUSY`` is set and a start is ignored then; the RTL
+       gives the clear priority over the set

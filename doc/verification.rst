@@ -115,8 +115,12 @@ timing and are covered by sign-off and the floorplan scripts, not by the bench.
      - Read-data gaps of up to 100 cycles, wait states and latency of 60 to 140
        cycles over background and mixed tiles of a 98 x 65 frame. A SLVERR beat
        sets ``AXI_ERROR``, the next start clears it, and a DECERR beat sets it
-       again.
-     - R14
+       again. In release 1.1 (the bench patch in ``eco/``) the memory model
+       also raises RLAST early or drops it on chosen model and window bursts
+       in four frames, and the run checks when ``RLAST_ERROR`` rises, that a
+       start and a core reset clear it, and that labels and counts are
+       unchanged.
+     - R14; R15, R16 and cases C1 to C4 (release 1.1)
    * - ``+test=core_reset``
      - A core reset in mid walk with a ``STATUS`` read begun inside it, and one
        between ``reg_ack`` rising and ``reg_req`` falling on a write of

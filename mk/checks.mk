@@ -17,6 +17,11 @@ function-keener_rfc:
 function-tree_unit:
 	signoff run signoff/tree_unit.toml --only $(SIGNOFF_FUNCTION) -j $(NUM_CORES) \
 	  --out $(SIGNOFF_OUT)/tree_unit
+# release 1.1: the patched copy's function
+.PHONY: function-keener_rfc_eco
+function-keener_rfc_eco: eco-source
+	signoff run signoff/keener_rfc_eco.toml --only $(SIGNOFF_FUNCTION) -j $(NUM_CORES) \
+	  --out $(SIGNOFF_OUT)/keener_rfc_eco
 
 # four-state reset simulation
 .PHONY: xcheck
@@ -44,7 +49,7 @@ ci-tree-views: ci-tree-place
 
 # everything that CI runs
 .PHONY: ci
-ci: model-test xcheck ir-map-bad-input flat-timing-bad-input bump-plan-bad-input m7-bands-bad-input plan-bad-input function-tree_unit function-keener_rfc early-tree_unit early-keener_rfc
+ci: model-test xcheck ir-map-bad-input flat-timing-bad-input bump-plan-bad-input m7-bands-bad-input plan-bad-input function-tree_unit function-keener_rfc function-keener_rfc_eco early-tree_unit early-keener_rfc
 	@echo "ci: every check passed"
 
 # every level to GDS, then the sign-off command and the own scripts; run

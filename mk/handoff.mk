@@ -32,27 +32,42 @@ $(KEENER_RFC_ECO)/keener_rfc.lef: $(KEENER_RFC_ECO)/6_final.gds
 keener_rfc-abstract: keener_rfc-eco
 	$(MAKE) --no-print-directory $(KEENER_RFC_ECO)/keener_rfc.lef
 
-# copy rules of one level: $(1) is the level, $(2) its repaired results
+# release 1.1: abstract and timing views of the changed top, as for 1.0
+$(ECO_RESULTS)/keener_rfc.lef: $(ECO_RESULTS)/6_final.gds
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_abstract.odb
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_abstract.spef
+	grep -v '^set_driving_cell' $(ECO_RESULTS)/6_final.sdc > $(ECO_RESULTS)/6_abstract.sdc
+	$(ECO_ORFS) do-generate_abstract ABSTRACT_SOURCE=6_abstract CORNERS=slow
+	$(ECO_ORFS) do-generate_abstract ABSTRACT_SOURCE=6_abstract CORNERS=fast
+	$(ECO_ORFS) do-generate_abstract ABSTRACT_SOURCE=6_abstract CORNERS=typical \
+	  TYPICAL_LIB_FILES="$(KEENER_RFC_TYPICAL_LIBS)"
+
+.PHONY: keener_rfc_eco-abstract
+keener_rfc_eco-abstract: keener_rfc_eco-final
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/keener_rfc.lef
+
+# copy rules of one level: $(1) is the level, $(2) its repaired results, $(3)
+# the folder it goes to
 define handoff_level
 	@echo "handoff: $(1) from $(2)"
-	cp $(2)/6_final.gds $(HANDOFF)/$(1).gds
-	cp $(2)/6_final.v $(HANDOFF)/$(1).v
-	cp $(2)/6_final.spef $(HANDOFF)/$(1).spef
-	for corner in $(HANDOFF_CORNERS); do cp $(2)/$(1)_$$corner.lib $(HANDOFF)/ || exit 1; done
+	cp $(2)/6_final.gds $(3)/$(1).gds
+	cp $(2)/6_final.v $(3)/$(1).v
+	cp $(2)/6_final.spef $(3)/$(1).spef
+	for corner in $(HANDOFF_CORNERS); do cp $(2)/$(1)_$$corner.lib $(3)/ || exit 1; done
 endef
 
 # mode SDC of one level: $(1) is the level, $(2) its repaired results, $(3)
-# the mode, $(4) the level's flow command
+# the mode, $(4) the level's flow command, $(5) the folder it goes to
 # The mode SDCs call the sign-off tool's procedures, so the timer's own state
 # is written out instead, with the reference pins of the port budgets. A fresh
 # session must read it back to the same worst setup and hold slack at SS.
 define handoff_sdc
 	MODE_SDC_NAME=$(1)_$(3) MODE_SDC_STEP=write MODE_SDC_READ=$(ROOT)/constraints/$(1)_$(3).sdc \
-	  MODE_SDC_WRITE=$(HANDOFF)/$(1)_$(3).sdc MODE_SDC_SLACK=$(2)/handoff_$(3).slack \
+	  MODE_SDC_WRITE=$(5)/$(1)_$(3).sdc MODE_SDC_SLACK=$(2)/handoff_$(3).slack \
 	  MODE_SDC_ODB=$(2)/6_final.odb MODE_SDC_SPEF=$(2)/6_final.spef \
 	  MODE_SDC_LIBS="$(call flow_setting,$(4),SLOW_LIB_FILES)" \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) $(ROOT)/scripts/write_mode_sdc.tcl
-	MODE_SDC_NAME=$(1)_$(3) MODE_SDC_STEP=check MODE_SDC_READ=$(HANDOFF)/$(1)_$(3).sdc \
+	MODE_SDC_NAME=$(1)_$(3) MODE_SDC_STEP=check MODE_SDC_READ=$(5)/$(1)_$(3).sdc \
 	  MODE_SDC_SLACK=$(2)/handoff_$(3).slack \
 	  MODE_SDC_ODB=$(2)/6_final.odb MODE_SDC_SPEF=$(2)/6_final.spef \
 	  MODE_SDC_LIBS="$(call flow_setting,$(4),SLOW_LIB_FILES)" \
@@ -65,8 +80,8 @@ endef
 handoff: tree_unit-abstract keener_rfc-abstract
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	$(call handoff_level,tree_unit,$(TREE_UNIT_ECO))
-	$(call handoff_level,keener_rfc,$(KEENER_RFC_ECO))
+	$(call handoff_level,tree_unit,$(TREE_UNIT_ECO),$(HANDOFF))
+	$(call handoff_level,keener_rfc,$(KEENER_RFC_ECO),$(HANDOFF))
 
 # The flow's abstract of the top obstructs all of M7, so the reserved bands
 # are cut out of it, as found on the track grid of the final database.
@@ -78,10 +93,10 @@ handoff: tree_unit-abstract keener_rfc-abstract
 	$(PYTHON) $(ROOT)/scripts/open_m7_bands.py --bands $(HANDOFF)/keener_rfc_m7_bands.csv \
 	  --lef $(KEENER_RFC_ECO)/keener_rfc.lef --out $(HANDOFF)/keener_rfc.lef
 
-	$(call handoff_sdc,tree_unit,$(TREE_UNIT_ECO),func,$(TREE_UNIT_ECO_ORFS))
-	$(call handoff_sdc,tree_unit,$(TREE_UNIT_ECO),shift,$(TREE_UNIT_ECO_ORFS))
-	$(call handoff_sdc,keener_rfc,$(KEENER_RFC_ECO),func,$(KEENER_RFC_ECO_ORFS))
-	$(call handoff_sdc,keener_rfc,$(KEENER_RFC_ECO),shift,$(KEENER_RFC_ECO_ORFS))
+	$(call handoff_sdc,tree_unit,$(TREE_UNIT_ECO),func,$(TREE_UNIT_ECO_ORFS),$(HANDOFF))
+	$(call handoff_sdc,tree_unit,$(TREE_UNIT_ECO),shift,$(TREE_UNIT_ECO_ORFS),$(HANDOFF))
+	$(call handoff_sdc,keener_rfc,$(KEENER_RFC_ECO),func,$(KEENER_RFC_ECO_ORFS),$(HANDOFF))
+	$(call handoff_sdc,keener_rfc,$(KEENER_RFC_ECO),shift,$(KEENER_RFC_ECO_ORFS),$(HANDOFF))
 
 	$(PYTHON) $(ROOT)/scripts/write_bumps.py --def $(KEENER_RFC_ECO)/6_final.def \
 	  --out $(HANDOFF)/keener_rfc_bumps.csv
@@ -99,6 +114,34 @@ handoff: tree_unit-abstract keener_rfc-abstract
 	@cd $(HANDOFF) && for file in $(HANDOFF_FILES); do \
 	  test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
+
+# Release 1.1: the changed top's views beside 1.0's, in a folder of their own
+# under the same names, with its own M7 bands and bumps. The tree unit's views,
+# the bump sources and the power plan are those of 1.0, since the ECO changes
+# no pin, strap or tree unit.
+HANDOFF_ECO = $(HANDOFF)/release_1_1
+HANDOFF_ECO_FILES = keener_rfc.gds keener_rfc.lef keener_rfc.v keener_rfc.spef \
+  $(foreach corner,$(HANDOFF_CORNERS),keener_rfc_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),keener_rfc_$(mode).sdc) keener_rfc_m7_bands.csv keener_rfc_bumps.csv
+.PHONY: handoff-eco
+handoff-eco: handoff keener_rfc_eco-abstract
+	rm -rf $(HANDOFF_ECO)
+	mkdir -p $(HANDOFF_ECO)
+	$(call handoff_level,keener_rfc,$(ECO_RESULTS),$(HANDOFF_ECO))
+	BANDS_ODB=$(ECO_RESULTS)/6_final.odb BANDS_TABLE=$(HANDOFF_ECO)/keener_rfc_m7_bands.csv \
+	  M7_BAND_PERIOD=$(call flow_setting,$(ECO_ORFS),M7_BAND_PERIOD) \
+	  M7_BAND_TRACKS=$(call flow_setting,$(ECO_ORFS),M7_BAND_TRACKS) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) $(ROOT)/scripts/m7_bands.tcl
+	$(PYTHON) $(ROOT)/scripts/open_m7_bands.py --bands $(HANDOFF_ECO)/keener_rfc_m7_bands.csv \
+	  --lef $(ECO_RESULTS)/keener_rfc.lef --out $(HANDOFF_ECO)/keener_rfc.lef
+	$(call handoff_sdc,keener_rfc,$(ECO_RESULTS),func,$(ECO_ORFS),$(HANDOFF_ECO))
+	$(call handoff_sdc,keener_rfc,$(ECO_RESULTS),shift,$(ECO_ORFS),$(HANDOFF_ECO))
+	$(PYTHON) $(ROOT)/scripts/write_bumps.py --def $(ECO_RESULTS)/6_final.def \
+	  --out $(HANDOFF_ECO)/keener_rfc_bumps.csv
+	cmp $(HANDOFF)/keener_rfc_bumps.csv $(HANDOFF_ECO)/keener_rfc_bumps.csv
+	@cd $(HANDOFF_ECO) && for file in $(HANDOFF_ECO_FILES); do \
+	  test -s $$file || { echo "handoff: release_1_1/$$file is missing or empty"; exit 1; }; done
+	@echo "handoff: $(words $(HANDOFF_ECO_FILES)) files of release 1.1 in $(HANDOFF_ECO)"
 
 # An abstract that obstructs all of M7 must fail the band check, and the same
 # abstract with the bands cut out must pass.

@@ -15,10 +15,12 @@ FLOWS = [
     ("tree_unit eco", "build/tree_unit/logs/asap7/tree_unit/eco"),
     ("keener_rfc", "build/keener_rfc/logs/asap7/keener_rfc/base"),
     ("keener_rfc eco", "build/keener_rfc/logs/asap7/keener_rfc/eco"),
+    ("keener_rfc rlast", "build/keener_rfc/logs/asap7/keener_rfc/rlast"),
 ]
 SIGNOFF = [
     ("tree_unit signoff", "build/signoff/tree_unit/report.json"),
     ("keener_rfc signoff", "build/signoff/keener_rfc/report.json"),
+    ("keener_rfc_eco signoff", "build/signoff/keener_rfc_eco/report.json"),
 ]
 
 
