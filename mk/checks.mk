@@ -169,13 +169,13 @@ ir-map-bad-input:
 # The top's sign-off runs after the tree unit's, whatever its verdict, since
 # its levels check reads the tree unit's report, and the own checks run after
 # both, since the IR maps take the workload's power from them. Release 1.1's
-# ECO starts from the routed 1.0 top of the same build, and its sign-off and
-# own checks follow those of 1.0.
+# ECO starts from the routed 1.0 top of the same build and runs beside the
+# top's sign-off; its own sign-off runs beside the 1.0 own checks, and its own
+# checks come last, since its IR map takes the power of its sign-off run.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -k signoff-tree_unit keener_rfc-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-keener_rfc || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-keener_rfc_eco || status=1; \
+	$(MAKE) --no-print-directory -k signoff-keener_rfc keener_rfc_eco-final || status=1; \
+	$(MAKE) --no-print-directory -k own-checks signoff-keener_rfc_eco || status=1; \
 	$(MAKE) --no-print-directory -k own-checks-eco || status=1; \
 	exit $$status
