@@ -40,7 +40,10 @@ proc eco_report {label} {
   puts "eco:   slew violations $::eco_slew($label), capacitance violations $::eco_cap($label)"
 }
 
+# A failure after the database is written removes it, so that make runs the
+# stage again
 proc eco_error {message} {
+  file delete -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill.sdc
   utl::error FLW 950 "eco: $message"
 }
 
@@ -634,29 +637,17 @@ proc eco_route {label reference} {
 }
 eco_route "first route" $start_pins
 
-# Check hold again on the extracted wires and repair once more if needed
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_rlast_route.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_rlast_route.spef
-}
-set routed_pins [eco_net_snapshot]
-global_route -start_incremental
-set added [eco_repair_hold]
-if {[llength $added]} {
-  eco_check_start_cells
-  eco_route "second route" $routed_pins
-} else {
-  global_route -end_incremental
-}
-
 # Fill the rows again and tie every new cell to the grid
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 eco_check_start_cells
 
+# Hand the result to the finishing stage before any extraction, since
+# extract_parasitics drops the router's patches from the wires of every net
+# (the first run of this stage extracted before writing, and its database
+# then failed the sign-off routing check on minimum area and its GDS missed
+# five short wires)
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
@@ -667,6 +658,18 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_rlast_end.spef
 }
 eco_report after
+# Hold at the new endpoints on the extracted wires: the repair before routing
+# kept the stage's margin; a miss here stops the stage, since the database
+# is written
+foreach item [eco_hold_pins] {
+  lassign $item inst pin_name
+  set slack [eco_hold_slack [get_pins "[$inst getName]/$pin_name"]]
+  if {$slack eq ""} continue
+  puts [format "eco: routed hold slack %.1f ps at %s/%s" $slack [$inst getName] $pin_name]
+  if {$slack < 0} {
+    eco_error [format "hold at %s/%s is %.1f ps on the routed wires" [$inst getName] $pin_name $slack]
+  }
+}
 puts "eco: worst paths through the new logic"
 set new_pins [get_pins -of_objects [get_cells "$prefix\_*"]]
 foreach corner $::env(CORNERS) {

@@ -1,0 +1,123 @@
+Top run 12: release 1.1 ECO, the RLAST check on the routed 1.0 top
+====================================================================
+
+The ECO stage (``make keener_rfc_eco-final``, ``flow/keener_rfc/eco_rlast.tcl``)
+ran in the release 1.1 build, a clean clone with an empty build folder (see
+``release_1_1.rst``), on the routed and repaired 1.0 top of the same build
+(top run 11's flow, ``results/.../eco/6_final.odb``). Its log is
+``logs/asap7/keener_rfc/rlast/eco_rlast.log`` in that build; the excerpts
+below are copied from it.
+
+What the stage did
+------------------
+
+``eco_cones.py`` compared the patched RTL's synthesis with the 1.0
+synthesis. Only the listed registers changed: the RLAST pin register
+``u_tile_fetcher.u_read.beat_last`` and the sticky flag
+``u_control.rlast_error_flag`` are new, and ``u_control.read_data[5]`` (the
+register port's read data of STATUS bit 5) has a new fan-in::
+
+  eco: start has 32989 instances and 28929 signal nets
+  eco: created 219 cone cells
+  eco: added register u_tile_fetcher.u_read.beat_last$_DFF_P_ as SDFHx1_ASAP7_75t_L
+  eco: added register u_control.rlast_error_flag$_SDFFE_PP0P_ as SDFHx1_ASAP7_75t_L
+  eco: port m_axi_rlast has no buffer and 0 loads; added rlast_eco_input_0 beside its pin
+  eco: 691 connections made, 115 to boundary nets, all boundary names found
+  eco: removed 5 cells that drive nothing
+  eco:   removed _28946_ (OAI22x1_ASAP7_75t_R)
+  eco:   removed _28945_ (AND3x1_ASAP7_75t_R)
+  eco:   removed _28942_ (OA22x2_ASAP7_75t_R)
+  eco:   removed _28943_ (OA22x2_ASAP7_75t_R)
+  eco:   removed _28944_ (OA22x2_ASAP7_75t_R)
+  eco: placed u_tile_fetcher.u_read.beat_last$_DFF_P_       SDFHx1_ASAP7_75t_L     at (121.986, 46.440)
+  eco: placed u_control.rlast_error_flag$_SDFFE_PP0P_       SDFHx1_ASAP7_75t_L     at (121.608, 46.710)
+
+The cone cells were placed in free sites at the centroid of the pins that
+each joins, with every start cell locked; most sit in the fetcher's and
+control's logic at x 113 to 126 um, y 13 to 118 um.
+
+Scan: both new registers went to ``core_clk`` chain 18, not to the
+``reg_clk`` chain 22 that runs near them (review row R19)::
+
+  eco: clock of u_tile_fetcher.u_read.beat_last$_DFF_P_ from clknet_leaf_17_core_clk_regs (u_control.frame_height\[6\]$_DFFE_PP_, 0.5 um away)
+  eco: clock of u_control.rlast_error_flag$_SDFFE_PP0P_ from clknet_leaf_17_core_clk_regs (u_tile_fetcher.model_address\[5\]$_DFFE_PP_, 0.8 um away)
+  eco: chain 18 (core_clk) takes u_tile_fetcher.u_read.beat_last$_DFF_P_ ahead of u_control.frame_height\[6\]$_DFFE_PP_, 0.5 um away
+  eco: chain 18 (core_clk) takes u_control.rlast_error_flag$_SDFFE_PP0P_ ahead of u_tile_fetcher.model_address\[5\]$_DFFE_PP_, 0.8 um away
+  eco: every new register is on a chain of its own clock
+
+Chain 18 grows from 661 to 663 flops. Hold at the new endpoints, before
+routing, at FF with the stage's 10 ps margin::
+
+  eco: hold slack -23.8 ps at u_tile_fetcher.u_read.beat_last$_DFF_P_/D, added rlast_eco_hold_08867
+  eco: hold slack -9.5 ps at u_tile_fetcher.u_read.beat_last$_DFF_P_/D, added rlast_eco_hold_18868
+  eco: hold slack 1.8 ps at u_tile_fetcher.u_read.beat_last$_DFF_P_/D, added rlast_eco_hold_28869
+  eco: hold slack 13.0 ps at u_tile_fetcher.u_read.beat_last$_DFF_P_/D
+
+The pin register's D comes straight from the ``m_axi_rlast`` input buffer,
+so three hold buffers were needed there, as for the other AXI4 input pin
+registers of 1.0.
+
+Only the nets whose pins changed were rerouted (335, the stage's first route;
+its incremental global route, then detailed route ended with
+``Number of violations = 0``). After routing, filling and extraction, the
+new endpoints' hold slack at FF with the extracted wires::
+
+  eco: hold slack 17.1 ps at u_tile_fetcher.u_read.beat_last$_DFF_P_/D
+  eco: hold slack 16.4 ps at u_tile_fetcher.u_read.beat_last$_DFF_P_/SI
+  eco: hold slack 54.9 ps at u_control.rlast_error_flag$_SDFFE_PP0P_/D
+  eco: hold slack 30.3 ps at u_control.rlast_error_flag$_SDFFE_PP0P_/SI
+  eco: hold slack 30.9 ps at u_control.read_data\[5\]$_SDFFCE_PN0P_/D
+  eco: hold slack 27.4 ps at u_control.frame_height\[6\]$_DFFE_PP_/SI
+  eco: hold slack 26.1 ps at u_tile_fetcher.model_address\[5\]$_DFFE_PP_/SI
+
+Timing before and after
+-----------------------
+
+The stage's own reports, in the flow's functional SDC with the extracted
+wires of the start and of the end database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 top (start)
+     - After the ECO
+   * - setup worst slack, slow
+     - +50.2 ps
+     - +50.2 ps
+   * - hold worst slack, slow
+     - +20.8 ps
+     - +19.3 ps
+   * - setup worst slack, fast
+     - +294.8 ps
+     - +295.6 ps
+   * - hold worst slack, fast
+     - +5.6 ps
+     - +5.9 ps
+   * - slew / capacitance violations
+     - 0 / 0
+     - 0 / 0
+
+The worst setup path is 1.0's (``u_staging.read_select[0]`` to
+``u_issue.word_any``), which the ECO does not touch. The worst paths through
+the new logic (slow corner unless named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack
+   * - ``u_reg_port.hold_addr[0]`` to ``u_control.read_data[5]`` (the
+       register port's crossing, max delay 1.25 ns)
+     - +758.87 ps
+   * - ``m_axi_rlast`` to ``u_tile_fetcher.u_read.beat_last`` (setup, 625 ps
+       outside the block)
+     - +341.30 ps; fast +466.12 ps
+   * - ``m_axi_rlast`` to ``u_tile_fetcher.u_read.beat_last`` (hold, fast)
+     - +17.07 ps
+
+The stage added 225 cells (219 cone cells, the 2 scan registers, the input
+buffer of ``m_axi_rlast`` and 3 hold buffers) and removed 5, in 2,828 s of
+wall time beside the 1.0 top's sign-off run::
+
+  eco: 225 cells added, 5 removed, 2828 s

@@ -22,6 +22,20 @@ the make recipes of the checks and the hand-off, and add a mode to
 `flow/keener_rfc/bump_plan.py` that writes the power plan; its grid outputs
 are byte for byte those of the build.
 
+## Release 1.1 (not signed off)
+
+Release 1.1 adds `STATUS.RLAST_ERROR` (bit 5), the check of `m_axi_rlast`
+against the read master's own burst count, as an ECO on the routed 1.0 top:
+the sources of 1.0 stay as they are, the RTL and testbench changes are
+patches in `eco/` that `make` applies to a copy, the ECO stage
+(`flow/keener_rfc/eco_rlast.tcl`) copies the changed registers' cones into
+the routed 1.0 top, and `signoff/keener_rfc_eco.toml` signs off the changed
+top against the same locked limits with a `[frozen]` table. It is not signed
+off yet: in its release build (`runs/release_1_1.rst`) the changed top's
+sign-off fails one item of `lvs` (five 3 nm M2 wire stubs of the database are
+missing from the GDS), and the `--record` and `--release` runs of the changed
+top have not been made. Release 1.0 below stays the signed-off base.
+
 ## Targets and results
 
 Every figure comes from the release build and from the sign-off command's runs
