@@ -19,14 +19,19 @@ flow_setting = $$($(1) -s print-$(2) | sed -n 's/^$(2): //p')
 KEENER_RFC_TYPICAL_LIBS = $(call flow_setting,$(KEENER_RFC_ECO_ORFS),TYPICAL_LIB_FILES) \
   $(TREE_VIEWS_DIR)/tree_unit_typical.lib
 
-$(KEENER_RFC_ECO)/keener_rfc.lef: $(KEENER_RFC_ECO)/6_final.gds
-	cp $(KEENER_RFC_ECO)/6_final.odb $(KEENER_RFC_ECO)/6_abstract.odb
-	cp $(KEENER_RFC_ECO)/6_final.spef $(KEENER_RFC_ECO)/6_abstract.spef
-	grep -v '^set_driving_cell' $(KEENER_RFC_ECO)/6_final.sdc > $(KEENER_RFC_ECO)/6_abstract.sdc
-	$(KEENER_RFC_ECO_ORFS) do-generate_abstract ABSTRACT_SOURCE=6_abstract CORNERS=slow
-	$(KEENER_RFC_ECO_ORFS) do-generate_abstract ABSTRACT_SOURCE=6_abstract CORNERS=fast
-	$(KEENER_RFC_ECO_ORFS) do-generate_abstract ABSTRACT_SOURCE=6_abstract CORNERS=typical \
+# $(1) is the top's final results, $(2) its flow command
+define top_abstract
+	cp $(1)/6_final.odb $(1)/6_abstract.odb
+	cp $(1)/6_final.spef $(1)/6_abstract.spef
+	grep -v '^set_driving_cell' $(1)/6_final.sdc > $(1)/6_abstract.sdc
+	$(2) do-generate_abstract ABSTRACT_SOURCE=6_abstract CORNERS=slow
+	$(2) do-generate_abstract ABSTRACT_SOURCE=6_abstract CORNERS=fast
+	$(2) do-generate_abstract ABSTRACT_SOURCE=6_abstract CORNERS=typical \
 	  TYPICAL_LIB_FILES="$(KEENER_RFC_TYPICAL_LIBS)"
+endef
+
+$(KEENER_RFC_ECO)/keener_rfc.lef: $(KEENER_RFC_ECO)/6_final.gds
+	$(call top_abstract,$(KEENER_RFC_ECO),$(KEENER_RFC_ECO_ORFS))
 
 .PHONY: keener_rfc-abstract
 keener_rfc-abstract: keener_rfc-eco
@@ -34,13 +39,7 @@ keener_rfc-abstract: keener_rfc-eco
 
 # release 1.1: abstract and timing views of the changed top, as for 1.0
 $(ECO_RESULTS)/keener_rfc.lef: $(ECO_RESULTS)/6_final.gds
-	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_abstract.odb
-	cp $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/6_abstract.spef
-	grep -v '^set_driving_cell' $(ECO_RESULTS)/6_final.sdc > $(ECO_RESULTS)/6_abstract.sdc
-	$(ECO_ORFS) do-generate_abstract ABSTRACT_SOURCE=6_abstract CORNERS=slow
-	$(ECO_ORFS) do-generate_abstract ABSTRACT_SOURCE=6_abstract CORNERS=fast
-	$(ECO_ORFS) do-generate_abstract ABSTRACT_SOURCE=6_abstract CORNERS=typical \
-	  TYPICAL_LIB_FILES="$(KEENER_RFC_TYPICAL_LIBS)"
+	$(call top_abstract,$(ECO_RESULTS),$(ECO_ORFS))
 
 .PHONY: keener_rfc_eco-abstract
 keener_rfc_eco-abstract: keener_rfc_eco-final

@@ -1,12 +1,15 @@
-Top run 12: release 1.1 ECO, the RLAST check on the routed 1.0 top
-====================================================================
+Top runs 12 and 13: release 1.1 ECO, the RLAST check on the routed 1.0 top
+============================================================================
 
 The ECO stage (``make keener_rfc_eco-final``, ``flow/keener_rfc/eco_rlast.tcl``)
-ran in the release 1.1 build, a clean clone with an empty build folder (see
-``release_1_1.rst``), on the routed and repaired 1.0 top of the same build
-(top run 11's flow, ``results/.../eco/6_final.odb``). Its log is
-``logs/asap7/keener_rfc/rlast/eco_rlast.log`` in that build; the excerpts
-below are copied from it.
+ran twice in the release 1.1 build, a clean clone with an empty build folder
+(see ``release_1_1.rst``), on the routed and repaired 1.0 top of the same
+build (top run 11's flow, ``results/.../eco/6_final.odb``). Run 12 was the
+stage of commit ``3f61320``; its sign-off failed (below), and run 13 is the
+stage after the fix of ``1c71283``. Both runs make the same cells, places
+and scan stitching up to routing; the excerpts of this section are copied
+from run 12's log, ``logs/asap7/keener_rfc/rlast/eco_rlast.log`` in that
+build.
 
 What the stage did
 ------------------
@@ -121,3 +124,34 @@ buffer of ``m_axi_rlast`` and 3 hold buffers) and removed 5, in 2,828 s of
 wall time beside the 1.0 top's sign-off run::
 
   eco: 225 cells added, 5 removed, 2828 s
+
+Sign-off of run 12, and the fix
+-------------------------------
+
+``signoff run signoff/keener_rfc_eco.toml`` on run 12 passed ``frozen`` (7 of
+7 items: 5 changes allowed by ``except`` under placement, 2 under clock
+tree), ``equiv`` (6 of 6), ``rtl``, ``gatesim`` (24 of 24), ``slack`` (42 of
+42), ``electrical``, ``ir`` and every function check, and failed two::
+
+  FAIL  lvs          6 of 7 items passed, 745 s
+        fail gds/wires: 5 wires, vias or pins of the database are missing from the GDS: on M2 at 118.554 107.343 um, ...
+  FAIL  routing      5 of 15 items passed, 1564 s
+        fail rules/Min_Area/M2: 21550 in .../routing/violations.txt: ...
+        fail rules/Corner_Spacing/M3: 1555 in .../routing/violations.txt: ...
+        note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+(Min_Area also on M3 to M6, 3,193 more; Corner_Spacing on M2 to M6, 2,195
+in all.) The run was stopped there, before ``drc`` and ``mutants`` ended.
+The cause is in the stage: after the first route it extracted parasitics to
+check hold on the routed wires, and only then filled and wrote the database.
+Extraction rewrote the wires of every net of the top and dropped the
+router's patches: the DEF of run 12 has no ``RECT`` patch in its nets
+section, where the 1.0 top's has 43,602, and the five wires missing from the
+GDS are 3 nm M2 stubs (``( 118560 * ) ( 118557 * 0 )``) that the rewrite
+left at the ends of five nets of 1.0's repair buffers.
+
+Commit ``1c71283`` writes the database before any extraction, as the 1.0
+repair stage does, and turns the check of hold on the routed wires into a
+stop of the stage (with the database removed) instead of a second route,
+which run 12 did not need: its routed hold at the new endpoints was +16.4 ps
+or more.

@@ -226,3 +226,14 @@ tree unit views are estimates.
      - 0 router, 0 in sign-off
      - 3,821.5
      - ``release_1_0.rst``
+   * - 12
+     - release 1.1 ECO (RLAST check) on run 11's routed top, stage of
+       ``3f61320``; 225 cells added, 5 removed, 335 nets rerouted
+     - +50.2
+     - 0
+     - +5.9
+     - n/a
+     - 0 router; sign-off ``routing`` failed (router patches dropped by
+       extraction before the database was written), ``lvs`` 5 wires
+     - n/a
+     - ``keener_rfc_12_rlast_eco.rst``

@@ -31,10 +31,9 @@ patches in `eco/` that `make` applies to a copy, the ECO stage
 (`flow/keener_rfc/eco_rlast.tcl`) copies the changed registers' cones into
 the routed 1.0 top, and `signoff/keener_rfc_eco.toml` signs off the changed
 top against the same locked limits with a `[frozen]` table. It is not signed
-off yet: in its release build (`runs/release_1_1.rst`) the changed top's
-sign-off fails one item of `lvs` (five 3 nm M2 wire stubs of the database are
-missing from the GDS), and the `--record` and `--release` runs of the changed
-top have not been made. Release 1.0 below stays the signed-off base.
+off yet: in its release build (`runs/release_1_1.rst`) the first ECO run
+failed the changed top's `routing` and `lvs` checks, its cause is fixed in
+the stage, and the second run and its sign-off are not finished. Release 1.0 below stays the signed-off base.
 
 ## Targets and results
 
@@ -95,34 +94,29 @@ Open:
   figures were recorded and the recipe fixed, `make -k signoff` at commit
   `130cf85` on the same build gave SIGNOFF PASS at both levels with every
   own check passing, with no stage run again (`runs/release_1_0.rst`).
-  A later `make -k -j2 signoff NUM_CORES=8` on a clean clone of `bfdca8f`
-  with an empty build folder then gave SIGNOFF PASS at both levels (28 and
-  29 checks) and passed every own check (four-state reset, scan shift at both
-  levels, floorplan, flat timing, IR maps), in about 3 hours 23 minutes of
-  wall time beside other work on the machine. Its `--release` runs and its
-  figures have not been compared with the release record yet.
-- Release 1.1 is not done. It adds `STATUS.RLAST_ERROR`, the check of
-  `m_axi_rlast` against the master's own burst count, as an ECO on the routed
-  1.0 top (`doc/interface.rst`). The RTL and testbench changes are patches in
-  `eco/`, which `make eco-source` applies to a copy in `build/eco/source`, and
-  `make eco-synth` synthesizes that copy in the flow variant `rlast`. The
-  bench patch adds an RLAST fault mode to the AXI4 memory model, used by the
-  existing error run; on the patched copy `signoff run
-  signoff/keener_rfc_eco.toml --only lock,design,bench` passes (twelve runs,
-  bench_tile_cycles 10,871), and `--only coverage,mutants` passes (lines
-  99.5%, branches 98.9%, mutants 29 of 30 and 19 of 20). The gate-level check
-  passes its twelve runs on the patched synthesis but stops without the ECO's
-  final database, which does not exist yet. The ECO stage
-  (`flow/keener_rfc/eco_rlast.tcl` with `flow/keener_rfc/eco_cones.py`,
-  `make keener_rfc_eco-final`) has run once, by hand, on a copy of the
-  routed top of the clean 1.0 build of `bfdca8f`, from a revision before two
-  fixes to its reports. That run added 225 cells, removed 5, moved no start
-  cell, rerouted 335 nets with 0 router violations, and left setup at +50.2 ps
-  (SS) and hold at +5.9 ps (FF) on extracted wires, in 34 minutes. It has not
-  run through make, and its sign-off has not run. The
-  sign-off of the changed top (`signoff/keener_rfc_eco.toml`, which has no
-  `[frozen]` exceptions listed yet), its run record and the release build
-  have not been made.
+  Two later builds from an empty folder settle this for the 1.0 levels: a
+  `make -k -j2 signoff NUM_CORES=8` of `bfdca8f`, and the release 1.1 build
+  of `0e8e93b` (`runs/release_1_1.rst`), each gave SIGNOFF PASS at both
+  levels (28 and 29 checks) and passed every own check. The release 1.1
+  build was stopped once and started again at a step boundary, with no stage
+  redone, and its changed top is not signed off yet.
+- Release 1.1 (`STATUS.RLAST_ERROR`, `doc/interface.rst`) is not signed off.
+  Done: the specification, review rows R15 to R19 and the change's cases C1
+  to C6 (`doc/design_review.rst`), the RTL and bench patches in `eco/`
+  (applied by `make eco-source` to a copy in `build/eco/source`), their
+  function checks in CI (`make function-keener_rfc_eco`: lines 99.5%,
+  branches 98.9%, mutants 29 of 30 and 19 of 20, bench_tile_cycles 10,871),
+  the ECO stage through make (`make keener_rfc_eco-final`), the changed top's
+  sign-off configuration with its `[frozen]` exceptions and goals, its own
+  checks (`make own-checks-eco`) and hand-off (`make handoff-eco`, not run
+  yet). In the release 1.1 build the first ECO run (top run 12,
+  `runs/keener_rfc_12_rlast_eco.rst`: 225 cells added, 5 removed, no start
+  cell moved, setup +50.2 ps, hold +5.9 ps) passed `frozen`, `equiv`, `rtl`,
+  `gatesim`, `slack` and `ir` in sign-off, but failed `routing` and `lvs`,
+  because the stage extracted parasitics, which dropped the router's
+  patches, before it wrote the database. The stage now writes the database
+  first; its second run, the changed top's sign-off, its `--record` and
+  `--release` runs and the hand-off of its views are open.
 - Margins are thin at FF: +5.6 ps of hold at the top and +4.0 ps flat across
   both levels, inside a tree unit.
 - The staging read select into `u_issue.word_any` is still the worst setup
@@ -161,13 +155,14 @@ used.
 The test command that CI calls is `make ci`. It runs the model's self-test, the
 four-state reset check, the bad inputs of the IR map, flat timing, bump plan
 and M7 band scripts, `signoff run --only lock,design,bench,coverage,mutants`
-at both levels, the tree unit through placement with the placed and
+at both levels and on release 1.1's patched copy, the tree unit through placement with the placed and
 floorplan checks, and `signoff run --early` on the placed tree unit and the
 synthesized top.
 
 `make signoff` builds both levels from the sources to GDS, each with a repair
 stage on its routed database, runs `signoff run` on the tree unit and then on
-the top, and then the own checks: the four-state reset simulation, the SLVT
+the top (beside it, release 1.1's ECO stage on the routed top, whose
+sign-off and own checks follow), and then the own checks: the four-state reset simulation, the SLVT
 share, the scan shift simulation of every chain at both levels, the floorplan
 check of the routed top, flat timing across the hierarchy with its electrical
 checks, and the IR maps at 1.25 times the workload's power. Run it with
