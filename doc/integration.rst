@@ -381,9 +381,11 @@ In release 1.1 the ECO adds two scan flops to chain 18 (``core_clk``): the
 RLAST pin register ``u_tile_fetcher.u_read.beat_last`` ahead of
 ``u_control.frame_height[6]`` and the status flag
 ``u_control.rlast_error_flag`` ahead of ``u_tile_fetcher.model_address[5]``,
-so that chain 18 holds 663 flops; the other chains are those of release 1.0.
-These figures are the ECO stage's trace of top run 12; the scan shift check
-of the changed top, which gives the chain's inversion, has not run yet.
+so that chain 18 holds 663 flops and stays inverted from ``scan_in`` to
+``scan_out``; the other chains are those of release 1.0. The scan shift check
+on the netlists of the release 1.1 build (top run 13) traced these lengths
+and shifted a random pattern through every chain (863 cycles at 10 ns, SCAN
+SHIFT PASS).
 
 The six reset synchronizer flops are the only flops on no chain. To shift,
 hold ``scan_en``, ``test_mode``, ``core_rst_n`` and ``reg_rst_n`` at 1, and run

@@ -155,3 +155,25 @@ repair stage does, and turns the check of hold on the routed wires into a
 stop of the stage (with the database removed) instead of a second route,
 which run 12 did not need: its routed hold at the new endpoints was +16.4 ps
 or more.
+
+Run 13
+------
+
+The stage of ``1c71283`` ran in the same build, from the same start, in
+2,572 s (beside the 1.0 sign-off runs with ``--release``). Up to routing its
+log matches run 12's line for line in the cells, places, scan stitching,
+hold buffers and the 335 rerouted nets, and its detailed route ended with
+``Number of violations = 0``. Its database was written before extraction:
+the nets section of its DEF holds 43,671 ``RECT`` patches (1.0 top: 43,602).
+Timing after the stage, on the extracted wires, is that of run 12 (setup
++50.2 ps slow, hold +5.9 ps fast, no slew or capacitance violation), and the
+routed hold at the new endpoints is unchanged::
+
+  eco: routed hold slack 17.1 ps at u_tile_fetcher.u_read.beat_last$_DFF_P_/D
+  eco: routed hold slack 16.4 ps at u_tile_fetcher.u_read.beat_last$_DFF_P_/SI
+  eco: routed hold slack 54.9 ps at u_control.rlast_error_flag$_SDFFE_PP0P_/D
+  eco: routed hold slack 30.3 ps at u_control.rlast_error_flag$_SDFFE_PP0P_/SI
+  eco: routed hold slack 30.9 ps at u_control.read_data\[5\]$_SDFFCE_PN0P_/D
+  eco: routed hold slack 27.4 ps at u_control.frame_height\[6\]$_DFFE_PP_/SI
+  eco: routed hold slack 26.1 ps at u_tile_fetcher.model_address\[5\]$_DFFE_PP_/SI
+  eco: 225 cells added, 5 removed, 2572 s

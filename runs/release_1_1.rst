@@ -37,12 +37,66 @@ What make signoff did
    build at 00:33, as ``make keener_rfc_eco-final``, ``make
    signoff-keener_rfc_eco`` and ``make -k own-checks-eco``.
 
+6. Top run 13 (2,572 s; ``keener_rfc_12_rlast_eco.rst``). The make run of
+   the changed top's sign-off was stopped at 01:28, before its end (it had
+   passed ``frozen``, ``coverage`` and ``macros`` by then), so that its
+   first full run could be the one that records the figures.
+7. ``signoff run signoff/keener_rfc_eco.toml --record -j 8`` (01:28 to
+   02:21): SIGNOFF PASS keener_rfc_eco, 29 passed; not applicable: lock,
+   antenna, rebuilt, faults, record. Among the passing checks are ``frozen``
+   (7 of 7), ``equiv``, ``rtl``, ``routing`` (6 of 6), ``lvs``, ``drc``,
+   ``slack``, ``ir``, ``gatesim``, ``mutants`` and ``goals``. Its figures
+   are in ``runs/signoff.csv`` under ``keener_rfc_eco``.
+8. Own checks of the changed top (``make -k own-xcheck-eco own-slvt-eco
+   own-scan-keener_rfc_eco own-floorplan-keener_rfc_eco flat-timing-eco
+   NUM_CORES=4``, beside step 7): XCHECK PASS on the patched copy, SLVT SHARE
+   PASS (17.90%), SCAN SHIFT PASS (23 chains, chain 18 of 663 flops, 863
+   cycles), the floorplan check passes (0 of 692 unit inputs without a BUFx4),
+   flat timing passes with no violator (setup +50.20 ps at SS, hold +4.26 ps
+   at FF; release 1.0: +50.18 and +4.00 ps).
+9. ``signoff run signoff/tree_unit.toml --release -j 3`` and ``signoff run
+   signoff/keener_rfc.toml --release -j 4`` on this build, each with its own
+   output folder: SIGNOFF PASS tree_unit, 28 passed, and SIGNOFF PASS
+   keener_rfc, 29 passed.
+
+.. list-table:: Changed top against release 1.0, from the sign-off runs
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 top (step 3)
+     - Changed top (step 7)
+   * - setup slack, SS
+     - +50.2 ps
+     - +50.2 ps
+   * - hold slack, FF
+     - +5.6 ps
+     - +5.9 ps
+   * - shift setup slack, SS
+     -
+     - +418.5 ps
+   * - static drop at the workload
+     - 1.313% (VSS)
+     - 1.313%, 9.19 mV
+   * - power at the workload
+     - 118.45 mW
+     - 118.46 mW
+   * - cells added / removed / resized / moved
+     -
+     - 225 / 5 / 0 / 0
+   * - nets rerouted (``frozen``)
+     -
+     - 501
+
+``frozen`` counts 501 nets rerouted where the stage rerouted 335: the
+detailed router also rewired nets next to the new wires that the stage did
+not release, as in the hand run before this build.
+
 Open at the time of writing
 ---------------------------
 
-- Top run 13 and the changed top's sign-off and own checks had not ended.
-- ``signoff run signoff/tree_unit.toml --release`` and ``signoff run
-  signoff/keener_rfc.toml --release`` on this build were started at 00:34,
-  each with its own output folder, and had not ended.
-- The changed top's ``--record`` and ``--release`` runs and ``make
-  handoff-eco`` have not been run.
+- ``signoff run signoff/keener_rfc_eco.toml --release`` was started at
+  02:26 and had not ended; so release 1.1 has no ``--release`` verdict of
+  the changed top yet.
+- The IR map of the changed top at 1.25 times the workload
+  (``make ir-map-keener_rfc_eco``) was started at 02:26 and had not ended.
+- ``make handoff-eco`` has not been run.

@@ -237,3 +237,14 @@ tree unit views are estimates.
        extraction before the database was written), ``lvs`` 5 wires
      - n/a
      - ``keener_rfc_12_rlast_eco.rst``
+   * - 13
+     - release 1.1 ECO, stage of ``1c71283`` (database written before
+       extraction); sign-off with ``--record``: SIGNOFF PASS, ``frozen`` and
+       ``equiv`` passing
+     - +50.2
+     - 0
+     - +5.9
+     - n/a
+     - 0 router, 0 in sign-off
+     - 3,840.2
+     - ``keener_rfc_12_rlast_eco.rst``, ``release_1_1.rst``

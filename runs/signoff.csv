@@ -16,6 +16,23 @@ keener_rfc,setup_slack_ns,0.050185
 keener_rfc,synth_cells,23134
 keener_rfc,timed_endpoints,18982
 keener_rfc,wire_length_um,252040
+keener_rfc_eco,bench_background_tile_cycles,517
+keener_rfc_eco,bench_tile_cycles,10871
+keener_rfc_eco,bench_workload_end_ns,57828
+keener_rfc_eco,bench_workload_start_ns,3014
+keener_rfc_eco,cell_area_um2,3840.17
+keener_rfc_eco,core_area_um2,104348
+keener_rfc_eco,die_area_um2,104348
+keener_rfc_eco,excepted_endpoints,1336
+keener_rfc_eco,exceptions,22
+keener_rfc_eco,hold_slack_ns,0.005866
+keener_rfc_eco,max_delays_ns,11.25
+keener_rfc_eco,period_ns,1.25
+keener_rfc_eco,power_mw,118.456
+keener_rfc_eco,setup_slack_ns,0.050196
+keener_rfc_eco,synth_cells,23336
+keener_rfc_eco,timed_endpoints,18990
+keener_rfc_eco,wire_length_um,253698
 tree_unit,bench_background_tile_cycles,517
 tree_unit,bench_tile_cycles,10871
 tree_unit,bench_workload_end_ns,57828

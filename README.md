@@ -30,10 +30,13 @@ the sources of 1.0 stay as they are, the RTL and testbench changes are
 patches in `eco/` that `make` applies to a copy, the ECO stage
 (`flow/keener_rfc/eco_rlast.tcl`) copies the changed registers' cones into
 the routed 1.0 top, and `signoff/keener_rfc_eco.toml` signs off the changed
-top against the same locked limits with a `[frozen]` table. It is not signed
-off yet: in its release build (`runs/release_1_1.rst`) the first ECO run
-failed the changed top's `routing` and `lvs` checks, its cause is fixed in
-the stage, and the second run and its sign-off are not finished. Release 1.0 below stays the signed-off base.
+top against the same locked limits with a `[frozen]` table. In its release
+build (`runs/release_1_1.rst`, top run 13), `signoff run
+signoff/keener_rfc_eco.toml --record` gives SIGNOFF PASS keener_rfc_eco (29
+checks, `frozen` and `equiv` among them; 225 cells added, 5 removed, none
+moved; setup +50.2 ps, hold +5.9 ps) and every own check run on the changed
+top passes, but its `--release` run had not ended when this was written, so
+release 1.1 is not signed off. Release 1.0 below stays the signed-off base.
 
 ## Targets and results
 
@@ -107,16 +110,18 @@ Open:
   function checks in CI (`make function-keener_rfc_eco`: lines 99.5%,
   branches 98.9%, mutants 29 of 30 and 19 of 20, bench_tile_cycles 10,871),
   the ECO stage through make (`make keener_rfc_eco-final`), the changed top's
-  sign-off configuration with its `[frozen]` exceptions and goals, its own
-  checks (`make own-checks-eco`) and hand-off (`make handoff-eco`, not run
-  yet). In the release 1.1 build the first ECO run (top run 12,
-  `runs/keener_rfc_12_rlast_eco.rst`: 225 cells added, 5 removed, no start
-  cell moved, setup +50.2 ps, hold +5.9 ps) passed `frozen`, `equiv`, `rtl`,
-  `gatesim`, `slack` and `ir` in sign-off, but failed `routing` and `lvs`,
-  because the stage extracted parasitics, which dropped the router's
-  patches, before it wrote the database. The stage now writes the database
-  first; its second run, the changed top's sign-off, its `--record` and
-  `--release` runs and the hand-off of its views are open.
+  sign-off configuration with its `[frozen]` exceptions and goals, and its
+  own checks (`make own-checks-eco`). In the release 1.1 build the first ECO
+  run (top run 12) failed `routing` and `lvs`, because the stage extracted
+  parasitics, which dropped the router's patches, before it wrote the
+  database; the fixed stage (top run 13) gave SIGNOFF PASS with `--record`,
+  and XCHECK, SLVT share (17.90%), scan shift of 23 chains (chain 18 now 663
+  flops), the floorplan check and flat timing (+50.20 ps setup, +4.26 ps
+  hold) pass on it (`runs/keener_rfc_12_rlast_eco.rst`,
+  `runs/release_1_1.rst`). The `--release` runs of `tree_unit` and
+  `keener_rfc` on the same build give SIGNOFF PASS. Open: the changed top's
+  `--release` run and IR map at 1.25 times the workload (started, not
+  ended), and `make handoff-eco` (not run).
 - Margins are thin at FF: +5.6 ps of hold at the top and +4.0 ps flat across
   both levels, inside a tree unit.
 - The staging read select into `u_issue.word_any` is still the worst setup
