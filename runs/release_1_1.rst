@@ -54,7 +54,10 @@ What make signoff did
    cycles), the floorplan check passes (0 of 692 unit inputs without a BUFx4),
    flat timing passes with no violator (setup +50.20 ps at SS, hold +4.26 ps
    at FF; release 1.0: +50.18 and +4.00 ps).
-9. ``signoff run signoff/tree_unit.toml --release -j 3`` and ``signoff run
+9. ``make ir-map-keener_rfc_eco`` (the changed top's IR map at 1.25 times
+   the workload of step 7): VDD 0.873%, VSS 1.544% of 0.7 V, PASS, the
+   figures of release 1.0.
+10. ``signoff run signoff/tree_unit.toml --release -j 3`` and ``signoff run
    signoff/keener_rfc.toml --release -j 4`` on this build, each with its own
    output folder: SIGNOFF PASS tree_unit, 28 passed, and SIGNOFF PASS
    keener_rfc, 29 passed.
@@ -97,6 +100,4 @@ Open at the time of writing
 - ``signoff run signoff/keener_rfc_eco.toml --release`` was started at
   02:26 and had not ended; so release 1.1 has no ``--release`` verdict of
   the changed top yet.
-- The IR map of the changed top at 1.25 times the workload
-  (``make ir-map-keener_rfc_eco``) was started at 02:26 and had not ended.
 - ``make handoff-eco`` has not been run.
