@@ -18,10 +18,20 @@ PASS).
 Views
 -----
 
-``make handoff`` writes the views of both levels into ``build/handoff/``. It
+``make handoff`` writes the views of both levels of release 1.0 into
+``build/handoff/`` (``make handoff-1.0``), and then those of release 1.1's
+changed top into ``build/handoff/release_1_1/`` (``make handoff-eco``). It
 builds whatever is missing first, starts from an empty folder, and fails when
 any of the files below is missing or empty, or when one of the checks
 described below fails.
+
+The release 1.1 folder holds the top's files of the table below under the
+same names (GDS, abstract with the M7 bands open, netlist, parasitics, the
+three timing models, both mode SDCs, the M7 band table and the bumps), written
+the same way from the changed top's final database. The tree unit's views,
+the bump sources and the power plan are those of release 1.0, since the ECO
+changes no pin, strap or tree unit; ``make handoff-eco`` fails unless the
+changed top's bump table equals 1.0's.
 
 .. list-table::
    :header-rows: 1

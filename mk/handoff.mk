@@ -73,10 +73,15 @@ define handoff_sdc
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) $(ROOT)/scripts/write_mode_sdc.tcl
 endef
 
+# make handoff writes the views of release 1.0 (handoff-1.0) and, in a
+# folder of their own, those of the changed top of release 1.1 (handoff-eco).
+.PHONY: handoff
+handoff: handoff-eco
+
 # Start from an empty folder so that no view of an earlier build is left in
 # it, and fail when any promised file is missing or empty.
-.PHONY: handoff
-handoff: tree_unit-abstract keener_rfc-abstract
+.PHONY: handoff-1.0
+handoff-1.0: tree_unit-abstract keener_rfc-abstract
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	$(call handoff_level,tree_unit,$(TREE_UNIT_ECO),$(HANDOFF))
@@ -123,7 +128,7 @@ HANDOFF_ECO_FILES = keener_rfc.gds keener_rfc.lef keener_rfc.v keener_rfc.spef \
   $(foreach corner,$(HANDOFF_CORNERS),keener_rfc_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),keener_rfc_$(mode).sdc) keener_rfc_m7_bands.csv keener_rfc_bumps.csv
 .PHONY: handoff-eco
-handoff-eco: handoff keener_rfc_eco-abstract
+handoff-eco: handoff-1.0 keener_rfc_eco-abstract
 	rm -rf $(HANDOFF_ECO)
 	mkdir -p $(HANDOFF_ECO)
 	$(call handoff_level,keener_rfc,$(ECO_RESULTS),$(HANDOFF_ECO))

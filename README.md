@@ -175,7 +175,8 @@ checks, and the IR maps at 1.25 times the workload's power. Run it with
 `make -k` and pin `NUM_CORES` (the release used `make -k -j2 signoff
 NUM_CORES=8`, 97 minutes to the end of the own checks);
 `scripts/stage_times.py` lists the wall time of each stage. `make handoff`
-then writes the views of both levels into `build/handoff/`, as
+then writes the views of both levels into `build/handoff/`, and release
+1.1's changed top into `build/handoff/release_1_1/`, as
 `doc/integration.rst` lists them, and `make keener_rfc-picture` draws the
 layout picture. Only the `signoff` command's verdict SIGNOFF PASS counts as
 signed off. A build that moves the recorded figures fails the `record` check
