@@ -12,3 +12,15 @@ $(KEENER_RFC_ECO)/6_final.odb:
 keener_rfc-picture: $(KEENER_RFC_ECO)/6_final.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(KEENER_RFC_ECO)/6_final.odb IMAGE_PNG=$(KEENER_RFC_PICTURE) \
 	  $(OPENROAD) -gui -no_splash -exit -threads $(NUM_CORES) flow/scripts/save_image.tcl
+
+# Release 1.1: the cells that the ECO added to the routed top (red), framed
+# with a margin of 8 um, over the unchanged cells (outlines), SRAMs (yellow)
+# and tree units (blue). Drawn from a finished build folder, as above.
+KEENER_RFC_ECO_PICTURE = runs/keener_rfc_eco_layout.png
+
+.PHONY: keener_rfc_eco-picture
+keener_rfc_eco-picture:
+	test -s $(KEENER_RFC_ECO)/6_final.odb && test -s $(ECO_RESULTS)/6_final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_START_ODB=$(KEENER_RFC_ECO)/6_final.odb \
+	  IMAGE_ODB=$(ECO_RESULTS)/6_final.odb IMAGE_PNG=$(KEENER_RFC_ECO_PICTURE) IMAGE_MARGIN=8 \
+	  $(OPENROAD) -gui -no_splash -exit -threads $(NUM_CORES) flow/scripts/save_eco_image.tcl

@@ -39,6 +39,16 @@ The cone cells were placed in free sites at the centroid of the pins that
 each joins, with every start cell locked; most sit in the fetcher's and
 control's logic at x 113 to 126 um, y 13 to 118 um.
 
+.. figure:: keener_rfc_eco_layout.png
+
+   The 225 cells that run 13 added to the routed top (red), over the
+   unchanged cells (outlines), SRAMs of the staging block (yellow) and
+   the edge of a tree unit (blue, left). All new cells lie within x 110.4 to
+   164.2 um and y 13.2 to 159.0 um; the frame adds 8 um. Drawn by ``make
+   keener_rfc_eco-picture`` (``flow/scripts/save_eco_image.tcl``, which
+   lists the instances of the changed database that the 1.0 top does not
+   hold) from the release 1.1 build.
+
 Scan: both new registers went to ``core_clk`` chain 18, not to the
 ``reg_clk`` chain 22 that runs near them (review row R19)::
 
