@@ -14,20 +14,8 @@ puts "save_eco_image: [dict size $start_names] instances in the start database"
 read_db $::env(IMAGE_ODB)
 set block [ord::get_db_block]
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Misc/Highlight selected" visible true
-gui::set_display_controls "Misc/Labels" visible true
-gui::set_display_controls "Shape Types/Routing/*" visible false
-gui::set_display_controls "Shape Types/Special Routing/*" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Layers/M8" visible false
-gui::set_display_controls "Layers/M9" visible false
+source [file join [file dirname [info script]] image_display.tcl]
+image_display_setup
 
 # New cells in highlight group 4, SRAMs in 1 and tree units in 7, as in the
 # picture of the whole top; unchanged logic cells keep the viewer's outline

@@ -3,23 +3,8 @@
 read_db $::env(IMAGE_ODB)
 set block [ord::get_db_block]
 
-# Show cells, macros and pin markers
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Misc/Highlight selected" visible true
-gui::set_display_controls "Misc/Labels" visible true
-
-# Hide routing and the power grid
-gui::set_display_controls "Shape Types/Routing/*" visible false
-gui::set_display_controls "Shape Types/Special Routing/*" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Layers/M8" visible false
-gui::set_display_controls "Layers/M9" visible false
+source [file join [file dirname [info script]] image_display.tcl]
+image_display_setup
 
 # Colour the logic cells, SRAMs and tree units
 # A standard cell is smaller than one pixel at this width and the viewer
