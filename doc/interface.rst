@@ -93,9 +93,8 @@ count. A beat whose ``m_axi_rlast`` is high before the burst's last beat, or
 low on its last beat, sets ``STATUS.RLAST_ERROR`` until the next start. The
 beat is stored and counted as any other, so the burst still ends after the
 number of beats that the master asked for, and the frame goes on. The check
-applies to model and window bursts alike. This check belongs to release 1.1,
-whose ECO is not yet signed off; the release 1.0 netlist does not read
-``m_axi_rlast``.
+applies to model and window bursts alike. This check is added by the ECO of
+release 1.1; the release 1.0 netlist does not read ``m_axi_rlast``.
 
 A beat with an error response (``SLVERR`` or ``DECERR``) is stored as returned,
 the frame goes on, and ``STATUS.AXI_ERROR`` is set until the next start.

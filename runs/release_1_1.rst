@@ -94,10 +94,56 @@ What make signoff did
 detailed router also rewired nets next to the new wires that the stage did
 not release, as in the hand run before this build.
 
+11. The ``--release`` runs of step 10 ran in a clone whose folder the
+   sign-off command found no lock beside, so their ``lock`` check was not
+   applicable, and the changed top's ``--release`` run, started at 02:26,
+   was ended by the end of the session. The clone was then moved beside the
+   project's checkout, with its build folder unchanged, and pulled to
+   ``3f22fd2`` (make recipes, pictures and documents only), and the three
+   ``--release`` runs were made again, each with its own output folder:
+
+   - ``signoff run signoff/keener_rfc_eco.toml --release -j 6`` (03:05 to
+     03:58): SIGNOFF PASS keener_rfc_eco, 31 passed (``lock``, ``frozen`` 7
+     of 7, ``equiv`` 6 of 6, ``record`` 19 of 19, ``goals`` 6 of 6,
+     ``levels``, ``drc``, ``lvs``, ``routing`` and the rest); not
+     applicable: antenna, rebuilt, faults. Its figures equal those recorded
+     by step 7 (setup +50.2 ps, hold +5.9 ps, 23,336 cells synthesized).
+   - ``signoff run signoff/tree_unit.toml --release -j 3`` (03:58 to
+     04:21): SIGNOFF PASS tree_unit, 29 passed, ``lock`` among them.
+   - ``signoff run signoff/keener_rfc.toml --release -j 4`` (03:58 to
+     05:22): SIGNOFF PASS keener_rfc, 30 passed, ``lock`` among them.
+
+   The last two ran at a lower scheduling priority beside the second build
+   below, which is why they took longer than in step 10.
+
+12. ``make handoff NUM_CORES=2`` (from ``3f22fd2``, beside step 11): no
+   stage was built again (the flow's finishing target streamed the 1.0
+   top's GDS again); the 22 files of release 1.0 in ``build/handoff/`` and
+   the 11 files of the changed top in ``build/handoff/release_1_1/``. Every
+   written SDC read back alone with the slack of its source at SS: the
+   changed top's func SDC at +50.196 ps setup and +19.318 ps hold, its shift
+   SDC at +418.516 ps setup, against +50.185, +20.850 and +445.543 ps for
+   1.0's; the changed top's bump table equals 1.0's.
+
+Second build, in one go
+-----------------------
+
+Since the build above was stopped once and its ECO stage was run again after
+a fix, a second build was started at 03:07 the next day: ``make -k -j2
+signoff NUM_CORES=8`` on a fresh clone of ``272ea7b`` beside the project's
+checkout, with an empty build folder, not stopped or changed while it runs.
+``272ea7b`` builds the same stages as ``3f22fd2``: the commits between them
+change the hand-off recipe, the pictures and documents only.
+
+At the time of writing, the tree unit was built (synthesis to GDS in 33
+min, its repair stage 21.2 min) and signed off by make: SIGNOFF PASS
+tree_unit, 29 passed, with the figures of the first build (setup +241.86
+ps, hold +11.76 ps, 9,804 cells synthesized). ``signoff run
+signoff/tree_unit.toml --release -j 3`` on it, beside make, gave SIGNOFF
+PASS tree_unit, 29 passed. The top was in detailed routing.
+
 Open at the time of writing
 ---------------------------
 
-- ``signoff run signoff/keener_rfc_eco.toml --release`` was started at
-  02:26 and had not ended; so release 1.1 has no ``--release`` verdict of
-  the changed top yet.
-- ``make handoff-eco`` has not been run.
+- The second build has not ended, so no build has yet passed ``make -k
+  signoff`` with the changed top in one go.

@@ -239,8 +239,8 @@ tree unit views are estimates.
      - ``keener_rfc_12_rlast_eco.rst``
    * - 13
      - release 1.1 ECO, stage of ``1c71283`` (database written before
-       extraction); sign-off with ``--record``: SIGNOFF PASS, ``frozen`` and
-       ``equiv`` passing
+       extraction); sign-off with ``--record`` and then ``--release``:
+       SIGNOFF PASS, ``frozen`` and ``equiv`` passing
      - +50.2
      - 0
      - +5.9

@@ -22,21 +22,44 @@ the make recipes of the checks and the hand-off, and add a mode to
 `flow/keener_rfc/bump_plan.py` that writes the power plan; its grid outputs
 are byte for byte those of the build.
 
-## Release 1.1 (not signed off)
+## Release 1.1
 
-Release 1.1 adds `STATUS.RLAST_ERROR` (bit 5), the check of `m_axi_rlast`
-against the read master's own burst count, as an ECO on the routed 1.0 top:
-the sources of 1.0 stay as they are, the RTL and testbench changes are
-patches in `eco/` that `make` applies to a copy, the ECO stage
-(`flow/keener_rfc/eco_rlast.tcl`) copies the changed registers' cones into
-the routed 1.0 top, and `signoff/keener_rfc_eco.toml` signs off the changed
-top against the same locked limits with a `[frozen]` table. In its release
-build (`runs/release_1_1.rst`, top run 13), `signoff run
-signoff/keener_rfc_eco.toml --record` gives SIGNOFF PASS keener_rfc_eco (29
-checks, `frozen` and `equiv` among them; 225 cells added, 5 removed, none
-moved; setup +50.2 ps, hold +5.9 ps) and every own check run on the changed
-top passes, but its `--release` run had not ended when this was written, so
-release 1.1 is not signed off. Release 1.0 below stays the signed-off base.
+Release 1.1 is commit `3f22fd2`. It adds `STATUS.RLAST_ERROR` (bit 5), the
+check of `m_axi_rlast` against the read master's own burst count, as an ECO
+on the routed 1.0 top: the sources of 1.0 stay as they are, the RTL and
+testbench changes are patches in `eco/` that `make` applies to a copy, the
+ECO stage (`flow/keener_rfc/eco_rlast.tcl`) copies the changed registers'
+cones into the routed 1.0 top, and `signoff/keener_rfc_eco.toml` signs off
+the changed top against the same locked limits with a `[frozen]` table and
+goals of its own. The tree units are those of 1.0.
+
+Release 1.1 is signed off on its release build (`runs/release_1_1.rst`): a
+clone with an empty build folder, built by `make -k -j2 signoff
+NUM_CORES=8` (tree unit and top as in 1.0, then the ECO stage, top run 13),
+and checked out at `3f22fd2` for its `--release` runs. `signoff run
+signoff/tree_unit.toml --release` gives SIGNOFF PASS tree_unit (29 checks),
+`signoff/keener_rfc.toml` SIGNOFF PASS keener_rfc (30) and
+`signoff/keener_rfc_eco.toml` SIGNOFF PASS keener_rfc_eco (31, `frozen`
+and `equiv` among them), and every own check passes on the changed top.
+`make handoff` writes its views into `build/handoff/release_1_1/`. The
+build was stopped and started again once at a step boundary, and its ECO
+stage was run again after a fix (top run 12 failed sign-off, top run 13
+passed), so it did not pass in one go; see the open items. Release 1.0 below
+stays the base: its figures hold on the changed top, where these differ:
+
+| Figure | Release 1.0 top | Release 1.1 changed top | Source |
+| --- | --- | --- | --- |
+| Cells added, removed, resized, moved | | 225, 5, 0, 0 (goals: at most 300 added, 10 removed, none moved) | sign-off `frozen`, `goals` |
+| Nets rerouted | | 501 | sign-off `frozen` |
+| Setup slack, SS | +50.2 ps | +50.2 ps; flat +50.20 ps | sign-off, `scripts/flat_timing.py` |
+| Hold slack, FF | +5.6 ps; flat +4.00 ps | +5.9 ps; flat +4.26 ps | sign-off, `scripts/flat_timing.py` |
+| Top cells synthesized | 23,134 | 23,336 | sign-off |
+| SLVT share | 17.89% | 17.90% | `scripts/slvt_share.py` |
+| Power at the workload | 118.45 mW | 118.46 mW | sign-off |
+| Static IR drop, workload (worst rail) and 1.25 times | 1.313%; 0.873% VDD, 1.544% VSS | 1.313%; 0.873% VDD, 1.544% VSS | sign-off, `scripts/ir_map.py` |
+| Scan | 23 chains, chain 18 of 661 flops | 23 chains, chain 18 of 663 flops | `scripts/scan_shift.py` |
+
+![Release 1.1's ECO: the 225 cells that it added to the routed top (red), over the unchanged cells, SRAMs (yellow) and a tree unit's edge (blue), drawn by flow/scripts/save_eco_image.tcl](runs/keener_rfc_eco_layout.png)
 
 ## Targets and results
 
@@ -66,10 +89,11 @@ red at the level's limit at 1.25 times the workload).
 
 ## Status
 
-Both levels are signed off: on the release build, `signoff run
+Releases 1.0 and 1.1 are signed off. On release 1.0's build, `signoff run
 signoff/tree_unit.toml --release` and `signoff run signoff/keener_rfc.toml
---release` each give SIGNOFF PASS, with nothing in `signoff/pending` or
-`tb/pending`. Every own check passes on the same build.
+--release` each give SIGNOFF PASS; on release 1.1's build, the same two and
+`signoff run signoff/keener_rfc_eco.toml --release` do. Nothing is in
+`signoff/pending` or `tb/pending`, and every own check passes on each build.
 
 Closed:
 - Specification, review table (R1 to R14, each with its covering test or
@@ -89,42 +113,33 @@ Closed:
   (`runs/keener_rfc_10_select_path.rst`).
 - Hand-off views of both levels, the bump and strap plan and the
   integration notes (`doc/integration.rst`).
+- Release 1.1: the specification, review rows R15 to R19 and the change's
+  cases C1 to C6 (`doc/design_review.rst`), the RTL and bench patches in
+  `eco/` (applied by `make eco-source` to a copy in `build/eco/source`),
+  their function checks in CI (`make function-keener_rfc_eco`: lines 99.5%,
+  branches 98.9%, mutants 29 of 30 and 19 of 20, bench_tile_cycles 10,871),
+  the ECO stage through make (`make keener_rfc_eco-final`), the changed
+  top's sign-off configuration with its `[frozen]` exceptions and goals, its
+  own checks (`make own-checks-eco`: XCHECK, SLVT share, scan shift, the
+  floorplan check, flat timing, the IR map) and its hand-off views (`make
+  handoff`). The first ECO run of the release build (top run 12) failed
+  `routing` and `lvs`, because the stage extracted parasitics, which dropped
+  the router's patches, before it wrote the database; the fixed stage (top
+  run 13) is the one signed off (`runs/keener_rfc_12_rlast_eco.rst`,
+  `runs/release_1_1.rst`).
 
 Open:
-- `make signoff` on the release commit did not itself end in SIGNOFF PASS:
-  the tree unit's `record` check failed because its figures had moved, and
-  the top's sign-off, which then depended on it, did not run. After the
-  figures were recorded and the recipe fixed, `make -k signoff` at commit
-  `130cf85` on the same build gave SIGNOFF PASS at both levels with every
-  own check passing, with no stage run again (`runs/release_1_0.rst`).
-  Two later builds from an empty folder settle this for the 1.0 levels: a
-  `make -k -j2 signoff NUM_CORES=8` of `bfdca8f`, and the release 1.1 build
-  of `0e8e93b` (`runs/release_1_1.rst`), each gave SIGNOFF PASS at both
-  levels (28 and 29 checks) and passed every own check. The release 1.1
-  build was stopped once and started again at a step boundary, with no stage
-  redone, and its changed top is not signed off yet.
-- Release 1.1 (`STATUS.RLAST_ERROR`, `doc/interface.rst`) is not signed off.
-  Done: the specification, review rows R15 to R19 and the change's cases C1
-  to C6 (`doc/design_review.rst`), the RTL and bench patches in `eco/`
-  (applied by `make eco-source` to a copy in `build/eco/source`), their
-  function checks in CI (`make function-keener_rfc_eco`: lines 99.5%,
-  branches 98.9%, mutants 29 of 30 and 19 of 20, bench_tile_cycles 10,871),
-  the ECO stage through make (`make keener_rfc_eco-final`), the changed top's
-  sign-off configuration with its `[frozen]` exceptions and goals, and its
-  own checks (`make own-checks-eco`). In the release 1.1 build the first ECO
-  run (top run 12) failed `routing` and `lvs`, because the stage extracted
-  parasitics, which dropped the router's patches, before it wrote the
-  database; the fixed stage (top run 13) gave SIGNOFF PASS with `--record`,
-  and XCHECK, SLVT share (17.90%), scan shift of 23 chains (chain 18 now 663
-  flops), the floorplan check and flat timing (+50.20 ps setup, +4.26 ps
-  hold) pass on it (`runs/keener_rfc_12_rlast_eco.rst`,
-  `runs/release_1_1.rst`). The `--release` runs of `tree_unit` and
-  `keener_rfc` on the same build give SIGNOFF PASS, and the changed top's IR
-  map at 1.25 times the workload passes with 1.0's figures (0.873% VDD,
-  1.544% VSS). Open: the changed top's `--release` run (started, not ended)
-  and `make handoff-eco` (not run).
+- No build from an empty folder has yet passed `make -k signoff` in one go
+  with the changed top. Release 1.0's `make signoff` on its release commit
+  failed the tree unit's `record` check (`runs/release_1_0.rst`); later
+  builds from an empty folder (a `make -k -j2 signoff NUM_CORES=8` of
+  `bfdca8f`, and release 1.1's build) gave SIGNOFF PASS at both 1.0 levels
+  and passed every own check, which settles it for 1.0. Release 1.1's build
+  was stopped and started again once at a step boundary with no stage
+  redone, its first ECO run failed sign-off, and the ECO stage was then run
+  again with its fix, so it did not pass in one go.
 - Margins are thin at FF: +5.6 ps of hold at the top and +4.0 ps flat across
-  both levels, inside a tree unit.
+  both levels, inside a tree unit (release 1.1: +5.9 and +4.26 ps).
 - The staging read select into `u_issue.word_any` is still the worst setup
   path (+50.2 ps). Its cause, the spread of its 514 loads over the SRAM block
   and the late SRAM clock, stays in the floorplan; the setup margin pays for
