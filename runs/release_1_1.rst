@@ -131,19 +131,56 @@ Second build, in one go
 Since the build above was stopped once and its ECO stage was run again after
 a fix, a second build was started at 03:07 the next day: ``make -k -j2
 signoff NUM_CORES=8`` on a fresh clone of ``272ea7b`` beside the project's
-checkout, with an empty build folder, not stopped or changed while it runs.
+checkout, with an empty build folder, not stopped or changed while it ran.
 ``272ea7b`` builds the same stages as ``3f22fd2``: the commits between them
-change the hand-off recipe, the pictures and documents only.
+change the hand-off recipe, the pictures and documents only. The
+``--release`` runs below ran beside make at a lower scheduling priority,
+each with its own output folder. What it did:
 
-At the time of writing, the tree unit was built (synthesis to GDS in 33
-min, its repair stage 21.2 min) and signed off by make: SIGNOFF PASS
-tree_unit, 29 passed, with the figures of the first build (setup +241.86
-ps, hold +11.76 ps, 9,804 cells synthesized). ``signoff run
-signoff/tree_unit.toml --release -j 3`` on it, beside make, gave SIGNOFF
-PASS tree_unit, 29 passed. The top was in detailed routing.
+1. Tree unit: synthesis to GDS 32.7 min (detailed route 20.7), repair stage
+   21.2 min. make's sign-off: SIGNOFF PASS tree_unit, 29 passed, with the
+   figures of the first build (setup +241.86 ps, hold +11.76 ps, 9,804 cells
+   synthesized). ``signoff run signoff/tree_unit.toml --release -j 3``
+   (04:30 to 04:52): SIGNOFF PASS tree_unit, 29 passed.
+2. 1.0 top: synthesis to GDS 87.3 min (detailed route 58.0), repair stage
+   63.7 min (its final report: setup +50.18 ps, hold +5.60 ps). make's
+   sign-off: SIGNOFF PASS keener_rfc, 30 passed, the recorded figures.
+   ``signoff run signoff/keener_rfc.toml --release -j 4`` (06:36 to 08:11):
+   SIGNOFF PASS keener_rfc, 30 passed.
+3. ECO stage, beside the top's sign-off: 70.0 min with the synthesis of the
+   patched copy (the stage 62.9 min, against 42.9 in the first build, since
+   it shared the cores with two sign-off runs). Its log lines equal those of
+   top run 13 (225 cells added, 5 removed, 335 nets rerouted, the same hold
+   buffers and routed hold slacks).
+4. The final databases of this build are those of the first: the DEF and
+   ODB of the changed top, the DEF and netlist of the 1.0 top and of the
+   tree unit, and the changed top's netlist are byte for byte the same
+   (``md5sum``). The parasitics differ only in their ``*DATE`` line, the
+   synthesis netlist only in its source-path attributes.
+5. The 1.0 own checks all passed: XCHECK PASS, SLVT SHARE PASS (17.89%),
+   SCAN SHIFT PASS at both levels, the floorplan checks, flat timing, and the
+   IR maps at 1.25 times the workload (tree unit 0.506% VDD, 0.228% VSS;
+   top 0.873% VDD, 1.544% VSS).
+6. make's sign-off of the changed top (``signoff run
+   signoff/keener_rfc_eco.toml -j 8``, 07:52 to 08:45): SIGNOFF PASS
+   keener_rfc_eco, 31 passed (``lock``, ``frozen`` 7 of 7, ``equiv`` 6 of 6,
+   ``record``, ``goals``, ``drc``, ``lvs``, ``routing`` and the rest), the
+   recorded figures (setup +50.196 ps, hold +5.866 ps, 23,336 cells
+   synthesized, 118.46 mW).
+7. The changed top's own checks (``make own-checks-eco``): XCHECK PASS,
+   SLVT SHARE PASS (17.90%), SCAN SHIFT PASS (chain 18 of 663 flops,
+   inversion 1), the floorplan check (0 of 692 unit inputs without a BUFx4),
+   flat timing PASS with no violator (+50.20 ps setup at SS, +4.26 ps hold
+   at FF), and the IR map at 1.25 times the workload PASS (0.873% VDD,
+   1.544% VSS). make ended with exit 0 at 08:49, 5 h 42 min after its start.
+8. ``signoff run signoff/keener_rfc_eco.toml --release -j 4`` (from 07:52,
+   at the lower priority) had passed every check that had ended, up to
+   ``rtl``, and was in ``drc``; it has no verdict.
 
 Open at the time of writing
 ---------------------------
 
-- The second build has not ended, so no build has yet passed ``make -k
-  signoff`` with the changed top in one go.
+- The second build's ``--release`` run of the changed top had not ended, so
+  that build has ``--release`` verdicts at ``tree_unit`` and ``keener_rfc``
+  only; the verdicts of all three come from the first build, whose final
+  databases the second build reproduced byte for byte.

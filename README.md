@@ -129,15 +129,19 @@ Closed:
   `runs/release_1_1.rst`).
 
 Open:
-- No build from an empty folder has yet passed `make -k signoff` in one go
-  with the changed top. Release 1.0's `make signoff` on its release commit
-  failed the tree unit's `record` check (`runs/release_1_0.rst`); later
-  builds from an empty folder (a `make -k -j2 signoff NUM_CORES=8` of
-  `bfdca8f`, and release 1.1's build) gave SIGNOFF PASS at both 1.0 levels
-  and passed every own check, which settles it for 1.0. Release 1.1's build
-  was stopped and started again once at a step boundary with no stage
-  redone, its first ECO run failed sign-off, and the ECO stage was then run
-  again with its fix, so it did not pass in one go.
+- The in-one-go build of release 1.1 lacks one `--release` verdict. Release
+  1.1's first build was stopped and started again once at a step boundary,
+  and its ECO stage was run again after a fix (top run 12 failed sign-off);
+  it gives the `--release` verdicts of all three. A second build from an
+  empty folder, `make -k -j2 signoff NUM_CORES=8` of `272ea7b`, ended in one
+  go with exit 0 in 5 h 42 min: make's sign-off gave SIGNOFF PASS at
+  `tree_unit`, `keener_rfc` and `keener_rfc_eco` (29, 30 and 31 checks) and
+  every own check of both releases passed, with final databases byte for
+  byte those of the first build. Its `--release` runs gave SIGNOFF PASS at
+  `tree_unit` and `keener_rfc`; the changed top's had not ended when this
+  was written (`runs/release_1_1.rst`, "Second build, in one go"). This
+  settles the item that no build from an empty folder had passed `make
+  signoff` in one go.
 - Margins are thin at FF: +5.6 ps of hold at the top and +4.0 ps flat across
   both levels, inside a tree unit (release 1.1: +5.9 and +4.26 ps).
 - The staging read select into `u_issue.word_any` is still the worst setup
