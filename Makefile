@@ -164,3 +164,4 @@ include mk/picture.mk
 include mk/eco.mk
 include mk/checks.mk
 include mk/handoff.mk
+include mk/grade900.mk

@@ -1,0 +1,113 @@
+# 900 MHz speed grade: release 1.1's function with the core clock at 1.111 ns,
+# in release 1.1's outline. It builds beside releases 1.0 and 1.1, whose
+# sources and results stay as they are.
+
+GRADE_PERIOD_NS = 1.111
+
+# The grade's copy of the sources: release 1.1's RLAST patches (eco/), then
+# the grade's own (grade900/), each applied in name order.
+GRADE_PATCHES = $(sort $(wildcard grade900/*.patch))
+GRADE_COPY = build/grade900/source
+GRADE_COPY_INPUTS = design.json designs/tree_unit.json $(shell $(PYTHON) -c \
+  "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files'] + [d['model']]))") \
+  $(ECO_PATCHES) $(GRADE_PATCHES) grade900/describe.py
+GRADE_STAMPS = build/grade900/stamps
+
+$(GRADE_STAMPS)/source: FORCE
+	$(call update_stamp,$(GRADE_COPY_INPUTS))
+
+$(GRADE_COPY)/designs/keener_rfc_900.json: $(GRADE_STAMPS)/source
+	rm -rf $(GRADE_COPY)
+	mkdir -p $(GRADE_COPY)/designs
+	cp -r rtl tb model $(GRADE_COPY)/
+	for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(GRADE_COPY) < $$patch || exit 1; done
+	$(PYTHON) grade900/describe.py $(GRADE_COPY) --period-ns $(GRADE_PERIOD_NS) \
+	  --top-config flow/keener_rfc_900/config.mk
+
+.PHONY: grade900-source
+grade900-source: $(GRADE_COPY)/designs/keener_rfc_900.json
+
+# Grade top
+# The tree unit is release 1.0's, as it is, so the top takes its views.
+KEENER_RFC_900_WORK = $(ROOT)/build/keener_rfc_900
+KEENER_RFC_900_RESULTS = $(KEENER_RFC_900_WORK)/results/asap7/keener_rfc/base
+KEENER_RFC_900_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ROOT)/flow/keener_rfc_900/config.mk WORK_HOME=$(KEENER_RFC_900_WORK) \
+  TREE_VIEWS_DIR=$(TREE_VIEWS_DIR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(KEENER_RFC_DONT_USE)" \
+  GRADE_SOURCE=$(ROOT)/$(GRADE_COPY)
+KEENER_RFC_900_STAMPS = $(KEENER_RFC_900_WORK)/stamps
+
+# Each stage starts again when the content of its own inputs changes. The
+# 800 MHz grade's top flow files are inputs too, since the grade's sources
+# them.
+KEENER_RFC_900_SETTINGS = flow/common.mk flow/keener_rfc/config.mk flow/keener_rfc_900/config.mk \
+  flow/scripts/layer_rc.tcl
+KEENER_RFC_900_SYNTH_INPUTS = $(GRADE_COPY_INPUTS) constraints/keener_rfc_900.sdc $(KEENER_RFC_900_SETTINGS)
+KEENER_RFC_900_FLOORPLAN_INPUTS = flow/keener_rfc/macro_place.tcl flow/keener_rfc_900/macro_place.tcl \
+  flow/keener_rfc/post_floorplan.tcl flow/keener_rfc/io_pins.tcl flow/keener_rfc/pdn.tcl \
+  flow/keener_rfc/post_pdn.tcl flow/keener_rfc/bump_plan.py $(KEENER_RFC_SOURCES:$(ROOT)/%=%) \
+  flow/scripts/scan_swap.tcl
+KEENER_RFC_900_PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/keener_rfc/post_resize.tcl
+KEENER_RFC_900_CTS_INPUTS = flow/keener_rfc/pre_cts.tcl flow/scripts/post_cts.tcl flow/keener_rfc_900/post_cts.tcl
+
+$(KEENER_RFC_900_STAMPS)/synth: FORCE
+	$(call update_stamp,$(KEENER_RFC_900_SYNTH_INPUTS))
+$(KEENER_RFC_900_STAMPS)/floorplan: FORCE
+	$(call update_stamp,$(KEENER_RFC_900_FLOORPLAN_INPUTS))
+$(KEENER_RFC_900_STAMPS)/place: FORCE
+	$(call update_stamp,$(KEENER_RFC_900_PLACE_INPUTS))
+$(KEENER_RFC_900_STAMPS)/cts: FORCE
+	$(call update_stamp,$(KEENER_RFC_900_CTS_INPUTS))
+
+$(KEENER_RFC_900_RESULTS)/1_synth.odb: $(KEENER_RFC_900_STAMPS)/synth $(KEENER_RFC_TREE_VIEWS) \
+    $(GRADE_COPY)/designs/keener_rfc_900.json
+	$(KEENER_RFC_900_ORFS) clean_synth
+	$(KEENER_RFC_900_ORFS) synth
+
+$(KEENER_RFC_900_RESULTS)/2_floorplan.odb: $(KEENER_RFC_900_RESULTS)/1_synth.odb $(KEENER_RFC_900_STAMPS)/floorplan
+	$(KEENER_RFC_900_ORFS) do-floorplan
+
+$(KEENER_RFC_900_RESULTS)/3_place.odb: $(KEENER_RFC_900_RESULTS)/2_floorplan.odb $(KEENER_RFC_900_STAMPS)/place
+	$(KEENER_RFC_900_ORFS) do-place
+
+$(KEENER_RFC_900_RESULTS)/4_cts.odb: $(KEENER_RFC_900_RESULTS)/3_place.odb $(KEENER_RFC_900_STAMPS)/cts
+	$(KEENER_RFC_900_ORFS) do-cts
+
+$(KEENER_RFC_900_RESULTS)/5_1_grt.odb: $(KEENER_RFC_900_RESULTS)/4_cts.odb
+	$(KEENER_RFC_900_ORFS) do-5_1_grt
+
+$(KEENER_RFC_900_RESULTS)/5_route.odb: $(KEENER_RFC_900_RESULTS)/5_1_grt.odb
+	$(KEENER_RFC_900_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(KEENER_RFC_900_RESULTS)/6_final.odb: $(KEENER_RFC_900_RESULTS)/5_route.odb
+	$(KEENER_RFC_900_ORFS) do-finish
+
+# repair on the routed database, as the 800 MHz grade's top
+KEENER_RFC_900_ECO = $(KEENER_RFC_900_WORK)/results/asap7/keener_rfc/eco
+KEENER_RFC_900_ECO_ORFS = $(KEENER_RFC_900_ORFS) FLOW_VARIANT=eco
+KEENER_RFC_900_ECO_MARGINS = ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10
+
+$(KEENER_RFC_900_STAMPS)/eco: FORCE
+	@mkdir -p $(dir $@)
+	@{ cd $(ROOT) && sha256sum $(ECO_INPUTS) && echo "$(KEENER_RFC_900_ECO_MARGINS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: eco inputs changed"; fi
+
+$(KEENER_RFC_900_ECO)/6_final.gds: $(KEENER_RFC_900_RESULTS)/6_final.odb $(KEENER_RFC_900_STAMPS)/eco
+	mkdir -p $(KEENER_RFC_900_ECO) $(KEENER_RFC_900_WORK)/logs/asap7/keener_rfc/eco
+	$(ECO_TIME) -o $(KEENER_RFC_900_WORK)/logs/asap7/keener_rfc/eco/eco_repair.log \
+	  $(KEENER_RFC_900_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_repair.tcl \
+	  ECO_SOURCE_DIR=$(KEENER_RFC_900_RESULTS) $(KEENER_RFC_900_ECO_MARGINS)
+	cp $(KEENER_RFC_900_ECO)/6_1_fill.sdc $(KEENER_RFC_900_ECO)/6_final.sdc
+	$(KEENER_RFC_900_ECO_ORFS) do-6_report
+	$(KEENER_RFC_900_ECO_ORFS) do-gds
+
+.PHONY: keener_rfc_900-synth keener_rfc_900-floorplan keener_rfc_900-place keener_rfc_900-cts
+.PHONY: keener_rfc_900-grt keener_rfc_900-route keener_rfc_900-final
+keener_rfc_900-synth: $(KEENER_RFC_900_RESULTS)/1_synth.odb
+keener_rfc_900-floorplan: $(KEENER_RFC_900_RESULTS)/2_floorplan.odb
+keener_rfc_900-place: $(KEENER_RFC_900_RESULTS)/3_place.odb
+keener_rfc_900-cts: $(KEENER_RFC_900_RESULTS)/4_cts.odb
+keener_rfc_900-grt: $(KEENER_RFC_900_RESULTS)/5_1_grt.odb
+keener_rfc_900-route: $(KEENER_RFC_900_RESULTS)/5_route.odb
+keener_rfc_900-final: $(KEENER_RFC_900_ECO)/6_final.gds

@@ -1,0 +1,112 @@
+include = ["signoff/keener_rfc_900.limits.toml", "signoff/keener_rfc.sources.toml"]
+design = "build/grade900/source/designs/keener_rfc_900.json"
+patience = 3
+
+# The 900 MHz speed grade's top: release 1.1's function, built from its
+# patched copy with the grade's own patches, in release 1.0's outline
+[files]
+synth = "build/keener_rfc_900/results/asap7/keener_rfc/base/1_2_yosys.v"
+odb = "build/keener_rfc_900/results/asap7/keener_rfc/eco/6_final.odb"
+gds = "build/keener_rfc_900/results/asap7/keener_rfc/eco/6_final.gds"
+
+# the outline, pins and pin order of release 1.0's top, so that either grade
+# drops into the chip
+[frozen]
+start = "signoff/frozen/keener_rfc_outline.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the speed grade keeps release 1.0's die, core, pins and pin order"
+
+# staging SRAMs, and the tree units' own
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# hardened tree unit
+[[macro]]
+name = "tree_unit"
+lef = "build/tree_unit/results/asap7/tree_unit/eco/tree_unit.lef"
+gds = "build/tree_unit/results/asap7/tree_unit/eco/6_final.gds"
+report = "build/signoff/tree_unit_900/report.json"
+lib = { slow = "build/tree_unit/results/asap7/tree_unit/eco/tree_unit_slow.lib", typical = "build/tree_unit/results/asap7/tree_unit/eco/tree_unit_typical.lib", fast = "build/tree_unit/results/asap7/tree_unit/eco/tree_unit_fast.lib" }
+
+# modes: both at the grade's constraints; scan shift keeps the 10 ns shift
+# clock, with the crossings bounded to one core cycle of the grade
+[[mode]]
+name = "func"
+sdc = ["constraints/keener_rfc_900_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/keener_rfc_900_shift.sdc"]
+
+# scan is inserted after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and the top's chains 16 to 22 stitched after global placement; the RTL declares the ports only"
+
+# power from the sustained all-foreground run
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# clock-domain crossings of the register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_control.acknowledge"]
+reason = "four-phase handshake: the request and the acknowledge are levels, each held until the other side answers, and each crosses through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_addr", "u_reg_port.hold_wdata", "u_reg_port.hold_write"]
+reason = "loaded on the reg_clk side before the request rises and held until the acknowledge returns; the core uses them only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.read_data"]
+to = ["u_reg_port.reg_rdata"]
+reason = "loaded on the core side with the acknowledge and held while it is high; the register side takes it only under the synchronized acknowledge"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1_n", "u_core_reset.stage2_n", "u_core_reset_in_reg.stage1_n", "u_core_reset_in_reg.stage2_n"]
+reason = "asynchronous core reset, asserted at once and released on each clock by its own reset synchronizer, in core_clk and in reg_clk for the register port"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.stage1_n", "u_reg_reset.stage2_n"]
+reason = "asynchronous register port reset, asserted at once and released on reg_clk by its reset synchronizer"
+
+# constant AXI4 outputs
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]"]
+reason = "every burst address is a multiple of 16, so the low four address bits are always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arsize"]
+reason = "every beat is 16 bytes, so the burst size is always 4"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arburst"]
+reason = "every burst is incrementing, so the burst type is always 1 (INCR)"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
+reason = "a burst is at most 16 beats, so the upper four bits of the length are always 0"
+
+# AXI4 inputs that the master does not need
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rresp[0]"]
+reason = "the two error responses, SLVERR and DECERR, are the values with bit 1 set, so bit 0 of RRESP changes nothing that the master does"
