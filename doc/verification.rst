@@ -170,7 +170,10 @@ Own checks
 
 These scripts cover what the ``signoff`` command does not measure. ``make
 signoff`` runs each of them as a target of its own after both levels' sign-off
-runs, and each has a bad input that it must fail on.
+runs, and each has a bad input that it must fail on. The options that the
+900 MHz grade added have bad inputs of their own, each run by the ``make``
+target named in the first column. A case that needs a build reads release
+1.0's routed databases, which the target named in its last column builds.
 
 .. list-table::
    :header-rows: 1
@@ -227,6 +230,58 @@ runs, and each has a bad input that it must fail on.
      - Opens the reserved M7 bands in the hand-off LEF and fails on a band
        covered by an obstruction or on an opening outside the bands.
      - ``tests/cases/m7_obs_closed.lef``
+   * - ``scripts/flat_timing.py --parse-summary``
+       (``make flat-timing-900-bad-input``)
+     - The core_clk period that a session's constraints give must equal the
+       ``period_ns`` of every sign-off configuration passed, 1111 ps in the
+       grade's.
+     - ``tests/cases/flat_timing_func_ss_1250.summary``, a summary at release
+       1.0's 1250 ps, must fail with exit code 1 on the period, and the 1111
+       ps summary must pass. Needs no build.
+   * - ``scripts/flat_timing.py --parse-crossings``
+       (``make flat-timing-900-crossing-bad-input``)
+     - OpenSTA's warning 1010 says that two clocks (core_clk at 1111 ps and
+       reg_clk at 10 ns) have no common period, so their paths would be timed
+       against meaningless edges. It is printed as a note only when every
+       setup and hold path between the two clocks is a max or min delay
+       exception in OpenSTA's path delay group or is cut by a false path.
+       Any other warning but Liberty's 1212 still fails the run. The top's
+       constraints relate the two clocks before their exceptions are read, so
+       the warning appears in every functional session of the grade.
+     - ``tests/cases/clock_crossing.v``, one register path each way between
+       the clocks, timed by ``tests/cases/clock_crossing.tcl``. With
+       ``clock_crossing_uncovered.sdc`` it must fail with exit code 1 and name
+       the setup path from ``reg_launch/QN`` to ``core_capture/D``, and with
+       ``clock_crossing_covered.sdc`` it must pass with the note. Needs no
+       build, only OpenSTA and the PDK's Liberty.
+   * - ``scripts/ir_map.py --level tree_unit_900``
+       (``make ir-map-900-bad-input``)
+     - The core_clk period of the constraints read must equal the one in the
+       level's limits, 1111 ps at the grade.
+     - The tree unit's routed database with release 1.0's functional
+       constraints (1250 ps) must stop with exit code 2 on the period before
+       any power is computed. Needs the tree unit (``make
+       tree_unit-abstract``).
+   * - ``scripts/check_floorplan_top.tcl`` with ``FLOORPLAN_SRAM_ORIENTS``
+       (``make floorplan-top-900-bad-input``)
+     - The orientation of each staging SRAM place as the grade gives it. The
+       lower SRAM of each column is mirrored top to bottom (MX on the west,
+       R180 on the east).
+     - Release 1.0's top, with every staging SRAM at R0 or MY, must fail with
+       exit code 1 on exactly the two lower SRAMs. A copy with those two
+       mirrored in place (``tests/cases/floorplan_top_mirrored_srams.tcl``)
+       must pass, and must fail the default orientations on the same two.
+       Needs release 1.0's top (``make keener_rfc-eco``).
+   * - ``scripts/write_outline_def.py``
+       (``make frozen-outlines-bad-input``)
+     - Writes the outline, pins and hard macros of release 1.0's tree unit and
+       top as the DEFs that the ``[frozen]`` tables of the grade's sign-off
+       configurations start from. Each DEF is read back against its database
+       and kept only if they match.
+     - A copy of the tree unit's database whose ``core_clk`` pin has lost its
+       shapes (``tests/cases/outline_unplaced_pin.tcl``) must fail with exit
+       code 1 on that pin and leave no DEF behind. Needs the tree unit
+       (``make tree_unit-abstract``).
    * - ``scripts/stage_times.py``
      - Not a check: lists the wall time of each flow stage and each sign-off
        check from the logs of a build.

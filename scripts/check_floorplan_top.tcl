@@ -7,6 +7,29 @@ foreach name {FLOORPLAN_ODB MAX_ROUTING_LAYER} {
     exit 1
   }
 }
+
+# Every staging SRAM place takes R0 or MY unless FLOORPLAN_SRAM_ORIENTS names
+# the orientations of each place, for example
+# "west_lower MX west_upper R0 east_lower R180 east_upper MY".
+set sram_orients [dict create west_lower {R0 MY} west_upper {R0 MY} east_lower {R0 MY} east_upper {R0 MY}]
+if {[info exists ::env(FLOORPLAN_SRAM_ORIENTS)] && $::env(FLOORPLAN_SRAM_ORIENTS) ne ""} {
+  set given $::env(FLOORPLAN_SRAM_ORIENTS)
+  if {[catch {dict keys $given} places] || [lsort $places] ne [lsort [dict keys $sram_orients]]} {
+    puts "FAIL: FLOORPLAN_SRAM_ORIENTS does not give west_lower, west_upper, east_lower and east_upper"
+    exit 1
+  }
+  dict for {place orients} $given {
+    foreach orient $orients {
+      if {$orient ni {R0 R90 R180 R270 MX MY MXR90 MYR90}} {
+        puts "FAIL: FLOORPLAN_SRAM_ORIENTS gives $place the unknown orientation $orient"
+        exit 1
+      }
+    }
+  }
+  set sram_orients $given
+}
+puts "INFO: staging SRAM orientations: $sram_orients"
+
 if {![file exists $::env(FLOORPLAN_ODB)]} {
   puts "FAIL: no database at $::env(FLOORPLAN_ODB)"
   exit 1
@@ -112,27 +135,48 @@ foreach side {west east} {
 }
 
 # Staging SRAMs
+# The SRAMs stand in two columns of two, west and east of their common centre.
 result [expr {[llength $srams] == 4}] "[llength $srams] staging SRAMs (4)"
+set sram_centre_x 0
 foreach inst $srams {
   set box [$inst getBBox]
-  set orient [$inst getOrient]
-  result [expr {$orient in {R0 MY}}] "[$inst getName] is $orient (R0 or MY)"
-  # The pins are on the master's west edge, so R0 faces west and MY east.
-  if {$orient eq "MY"} {
-    set x1 [$box xMax]
-    set x2 [expr {[$box xMax] + 8 * $dbu}]
-  } else {
-    set x1 [expr {[$box xMin] - 8 * $dbu}]
-    set x2 [$box xMin]
+  set sram_centre_x [expr {$sram_centre_x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $srams]}]
+}
+set sram_columns [dict create west {} east {}]
+foreach inst $srams {
+  set box [$inst getBBox]
+  dict lappend sram_columns [expr {([$box xMin] + [$box xMax]) / 2.0 < $sram_centre_x ? "west" : "east"}] $inst
+}
+foreach side {west east} {
+  set column [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [dict get $sram_columns $side]]
+  if {[llength $column] != 2} {
+    result 0 "$side column holds [llength $column] staging SRAMs (2)"
+    continue
   }
-  set blocked {}
-  foreach other [$block getInsts] {
-    if {$other eq $inst || ![[$other getMaster] isBlock]} continue
-    if {[overlaps [$other getBBox] $x1 [$box yMin] $x2 [$box yMax]]} { lappend blocked [$other getName] }
+  foreach inst $column place {lower upper} {
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    set allowed [dict get $sram_orients ${side}_$place]
+    result [expr {$orient in $allowed}] "[$inst getName], $place on the $side, is $orient ([join $allowed { or }])"
+
+    # The pins are on the master's west edge, so R0 and MX face west, MY and
+    # R180 east.
+    if {$orient in {MY R180}} {
+      set x1 [$box xMax]
+      set x2 [expr {[$box xMax] + 8 * $dbu}]
+    } else {
+      set x1 [expr {[$box xMin] - 8 * $dbu}]
+      set x2 [$box xMin]
+    }
+    set blocked {}
+    foreach other [$block getInsts] {
+      if {$other eq $inst || ![[$other getMaster] isBlock]} continue
+      if {[overlaps [$other getBBox] $x1 [$box yMin] $x2 [$box yMax]]} { lappend blocked [$other getName] }
+    }
+    set inside_die [expr {$x1 >= [$die xMin] && $x2 <= [$die xMax]}]
+    result [expr {[llength $blocked] == 0 && $inside_die}] \
+      "[$inst getName]: 8 um pin channel from x = [um $x1] to [um $x2] is free of macros"
   }
-  set inside_die [expr {$x1 >= [$die xMin] && $x2 <= [$die xMax]}]
-  result [expr {[llength $blocked] == 0 && $inside_die}] \
-    "[$inst getName]: 8 um pin channel from x = [um $x1] to [um $x2] is free of macros"
 }
 
 # Pin sides

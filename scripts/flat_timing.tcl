@@ -33,7 +33,7 @@ set tree_spef [setting FLAT_TREE_SPEF $root/build/tree_unit/results/asap7/tree_u
 set top_netlist [setting FLAT_TOP_NETLIST $root/build/keener_rfc/results/asap7/keener_rfc/base/6_final.v]
 set top_spef [setting FLAT_TOP_SPEF $root/build/keener_rfc/results/asap7/keener_rfc/base/6_final.spef]
 set out_dir [file join [setting FLAT_OUT $root/build/checks/flat_timing] ${mode}_$corner]
-set sdc_file $root/constraints/keener_rfc_$mode.sdc
+set sdc_file [setting FLAT_SDC $root/constraints/keener_rfc_$mode.sdc]
 
 if {$mode ni {func shift}} {
   stop "unknown mode $mode (func or shift)"
@@ -153,6 +153,14 @@ if {[catch {read_sdc $sdc_file} message]} {
 }
 set_propagated_clock [all_clocks]
 
+# Read the core clock's period
+set core_clock [get_clocks -quiet core_clk]
+if {$core_clock eq ""} {
+  stop "$sdc_file defines no clock core_clk"
+}
+set period_ps [format %.3f [expr {[sta::time_ui_sta [get_property $core_clock period]] * 1e12}]]
+progress "core_clk period $period_ps ps in $sdc_file"
+
 # Derate the tree units' SRAMs by 10% as their own constraints do. The view is
 # typical only, and the top's constraints name only the 256x128.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
@@ -199,7 +207,7 @@ progress "$unclocked unclocked register pins, [llength $unconstrained] unconstra
 
 # Time setup and hold
 progress "timing"
-set results [dict create mode $mode corner $corner]
+set results [dict create mode $mode corner $corner core_clk_period_ps $period_ps]
 foreach {check min_max} {setup max hold min} {
   set worst [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd $min_max]]
@@ -216,6 +224,48 @@ foreach {check min_max} {setup max hold min} {
   dict set results ${check}_violators [sta::endpoint_violation_count $min_max]
   report_checks -path_delay $min_max -group_path_count 5 -fields {slew cap fanout} -digits 2 \
     > $out_dir/$check.rpt
+}
+
+# Report the paths between clocks
+source $root/scripts/clock_crossings.tcl
+
+# Report the paths across the tree unit pins
+# Each report holds, for every endpoint behind a unit input or beyond a unit
+# output, its worst paths through those pins in OpenSTA's JSON form. Warnings
+# from the search are passed to the log, so that they count as the session's.
+if {[setting FLAT_BOUNDARY 0] && $mode eq "func"} {
+  set unit_inputs {}
+  set unit_outputs {}
+  foreach unit $units {
+    foreach pin [get_pins $unit/*] {
+      if {[get_full_name $pin] eq "$unit/core_clk"} {
+        continue
+      }
+      if {[get_property $pin direction] eq "input"} {
+        lappend unit_inputs $pin
+      } else {
+        lappend unit_outputs $pin
+      }
+    }
+  }
+  progress "boundary paths through [llength $unit_inputs] unit inputs and [llength $unit_outputs] unit outputs"
+  foreach {side pins} [list inputs $unit_inputs outputs $unit_outputs] {
+    sta::redirect_string_begin
+    report_checks -through $pins -path_delay max -format json -group_path_count 1000000 \
+      -endpoint_path_count 3 -unique_paths_to_endpoint
+    set text [sta::redirect_string_end]
+    set json {}
+    foreach line [split $text "\n"] {
+      if {[string match "Warning*" $line]} {
+        puts $line
+      } else {
+        lappend json $line
+      }
+    }
+    set report [open $out_dir/boundary_$side.json w]
+    puts -nonewline $report [join $json "\n"]
+    close $report
+  }
 }
 
 # Tighten the electrical limits

@@ -2,6 +2,7 @@
 """IR-drop maps of a routed level."""
 import argparse
 import csv
+import fnmatch
 import os
 import re
 import struct
@@ -16,6 +17,16 @@ ROOT = Path(__file__).resolve().parent.parent
 POWER_SCALE = 1.25
 SUPPLY_V = 0.7
 RAILS = ("VDD", "VSS")
+CLOCK = "core_clk"
+
+# Each level's flow settings, which give its typical Liberty list. The 900 MHz
+# grade's tree unit is release 1.0's, so it keeps that flow.
+LEVELS = {
+    "tree_unit": "tree_unit",
+    "keener_rfc": "keener_rfc",
+    "tree_unit_900": "tree_unit",
+    "keener_rfc_900": "keener_rfc_900",
+}
 
 # Each bump point is a square source of this size. The points of one pad lie
 # 3 um apart across its strap, so the squares of a pad do not overlap.
@@ -56,21 +67,37 @@ def read_sources(path):
     return sources, layers.pop()
 
 
-def read_limit(level):
+def read_limits(level):
     path = ROOT / "signoff" / f"{level}.limits.toml"
     try:
         with open(path, "rb") as handle:
-            limit = tomllib.load(handle).get("limits", {}).get("ir_drop_pct")
+            data = tomllib.load(handle)
     except (OSError, tomllib.TOMLDecodeError) as error:
         raise InputError(f"cannot read {path}: {error}")
+    limit = data.get("limits", {}).get("ir_drop_pct")
     if limit is None:
         raise InputError(f"{path} has no ir_drop_pct")
-    return float(limit)
+
+    # An entry that names the clock binds before a pattern that matches it.
+    named = []
+    matched = []
+    for entry in data.get("timing", {}).get("clock", []):
+        names = entry.get("name", [])
+        names = [names] if isinstance(names, str) else names
+        if "period_ns" not in entry or "func" not in entry.get("modes", ["func"]):
+            continue
+        if CLOCK in names:
+            named.append(entry)
+        elif any(fnmatch.fnmatchcase(CLOCK, name) for name in names):
+            matched.append(entry)
+    if not named + matched:
+        raise InputError(f"{path} gives no {CLOCK} period_ns in func mode")
+    return float(limit), float((named + matched)[0]["period_ns"]), path
 
 
 def typical_liberty(level, work):
     command = ["make", "-f", f"{os.environ.get('FLOW_HOME', '/opt/orfs/flow')}/Makefile",
-               f"DESIGN_CONFIG={ROOT}/flow/{level}/config.mk", f"WORK_HOME={work}",
+               f"DESIGN_CONFIG={ROOT}/flow/{LEVELS[level]}/config.mk", f"WORK_HOME={work}",
                "--no-print-directory", "-s", "print-TYPICAL_LIB_FILES"]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     match = re.search(r"^TYPICAL_LIB_FILES: (.*)$", result.stdout, re.MULTILINE)
@@ -219,7 +246,8 @@ def draw_map(path, drops, outline, macros, limit_mv):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True, choices=("tree_unit", "keener_rfc"))
+    parser.add_argument("--level", required=True, choices=LEVELS,
+                        help="level, whose signoff/LEVEL.limits.toml gives the limit and the core_clk period")
     parser.add_argument("--odb", required=True, type=Path)
     parser.add_argument("--spef", required=True, type=Path)
     parser.add_argument("--sdc", type=Path, help="default: constraints/LEVEL_func.sdc")
@@ -250,11 +278,12 @@ def main():
                 block_mw += [master, float(value)]
             except ValueError:
                 raise InputError(f"--macro-mw {entry} is not MASTER=MW")
-        limit_pct = read_limit(args.level)
+        limit_pct, period_ns, limits_path = read_limits(args.level)
         limit_at_scale_pct = limit_pct * POWER_SCALE
         limit_mv = limit_at_scale_pct / 100 * SUPPLY_V * 1e3
         libraries = typical_liberty(args.level, out / "flow") + [str(path.resolve()) for path in args.macro_lib]
         progress(f"{args.level}: {args.odb}, {POWER_SCALE} x {args.workload_mw} mW")
+        progress(f"{args.level}: constraints {sdc}, {CLOCK} period {period_ns} ns in {limits_path}")
 
         # voltage sources
         out.mkdir(parents=True, exist_ok=True)
@@ -273,6 +302,7 @@ def main():
         environment = dict(os.environ,
                            IR_MAP_OUT=str(out.resolve()), IR_MAP_ODB=str(args.odb.resolve()),
                            IR_MAP_SPEF=str(args.spef.resolve()), IR_MAP_SDC=str(sdc.resolve()),
+                           IR_MAP_PERIOD_NS=str(period_ns),
                            IR_MAP_LIBS=" ".join(libraries), IR_MAP_SCALE=str(POWER_SCALE),
                            IR_MAP_SUPPLY_V=str(SUPPLY_V), IR_MAP_WORKLOAD_MW=str(args.workload_mw),
                            IR_MAP_BLOCK_MW=" ".join(str(item) for item in block_mw),

@@ -129,6 +129,19 @@ set ::clock_tree_built 1
 read_sdc $::env(IR_MAP_SDC)
 set_propagated_clock [all_clocks]
 
+# Check the core clock against the level's limits, since the clock's share of
+# the power, and so the activity that the search below settles on, follows it.
+set core_clock [get_clocks -quiet core_clk]
+if {$core_clock eq ""} {
+  fail "$::env(IR_MAP_SDC) defines no clock core_clk"
+}
+set period_ps [expr {[sta::time_ui_sta [get_property $core_clock period]] * 1e12}]
+puts [format "ir_map: core_clk period %.3f ps in %s" $period_ps $::env(IR_MAP_SDC)]
+if {abs($period_ps - $::env(IR_MAP_PERIOD_NS) * 1e3) > 1e-3} {
+  fail [format "core_clk period %.3f ps in the constraints, %.3f ps in the level's limits" \
+    $period_ps [expr {$::env(IR_MAP_PERIOD_NS) * 1e3}]]
+}
+
 # Give M8 and M9 the resistance of the extraction rules, as the flow does.
 # The platform leaves them at zero, and psm then stops with PSM-0021.
 if {![info exists ::env(PLATFORM_DIR)]} {
