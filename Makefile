@@ -165,3 +165,5 @@ include mk/eco.mk
 include mk/checks.mk
 include mk/handoff.mk
 include mk/grade900.mk
+include mk/frozen.mk
+include mk/checks900.mk

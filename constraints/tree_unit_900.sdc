@@ -29,16 +29,17 @@ set_load 10 [all_outputs]
 # top are written from this SDC, and write_timing_model would count the
 # clock's driver into every arc.
 
-# Port budgets. Every input and output is registered next to its pin, and the
-# top reaches the unit from registers at most about 100 um away. Such a path at
-# SS takes about 60 ps of clock to output, about 80 ps for 100 um of M4 or M5
-# (2 kohm and 18 fF) with two BUFx4 repeaters, and about 30 ps of setup at the
-# far register, so 170 ps with 5% OCV. Each side of the pin gets 500 ps, which
-# leaves 1250 - 40 - 500 = 710 ps inside for a pin buffer and one register.
-# The hold budget of 20 ps is the fastest clock to output of a top register at FF.
+# Port budgets. Every input and output is registered next to its pin. Flat
+# timing of release 1.0's top and tree unit at the grade's constraints gave
+# the top's share of each path across a unit pin at SS: at most 469 ps into
+# a unit (core_rst_n from the core reset synchronizer, 411 ps on a data pin)
+# and at most 124 ps out of one (leaf_data). Inputs keep 500 ps outside,
+# which leaves 1111 - 40 - 500 = 571 ps inside, and outputs get 250 ps, twice
+# the measured share. The hold budget of 20 ps is the fastest clock to output
+# of a top register at FF.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 500 $data_inputs
 set_input_delay {*}$outside -min 20 $data_inputs
-set_output_delay {*}$outside -max 500 [all_outputs]
+set_output_delay {*}$outside -max 250 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work started, by
 working concrete cases through it: area and pin counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. A second reading of the plan later added R12 to R14,
-and the plan of release 1.1 (the RLAST check, made as an ECO on the routed
-release 1.0 top) added R15 to R19.
+the plan of release 1.1 (the RLAST check, made as an ECO on the routed
+release 1.0 top) added R15 to R19, and the plan of the 900 MHz speed grade
+(release 1.2) added R20 to R24.
 Each finding below was fixed in the plan, and the last column names the test
 or run that covers it. Bench runs are named by their plusargs (see the
 testbench in ``tb/``).
@@ -202,6 +203,73 @@ testbench in ``tb/``).
      - The ECO stage's log (chain and clock of each new register), the
        ``shift`` mode timing of the changed top, and the scan shift check of
        all 23 chains on its netlist.
+   * - R20
+     - Flat timing, the IR map and the top's floorplan check read the 800 MHz
+       grade's SDC, levels and SRAM orientations. A grade top 40 ps short at
+       1.111 ns reads about +99 ps in flat timing at 1.25 ns and passes, and
+       flat timing is the only check that times the paths from the top into
+       the tree units.
+     - high
+     - Each script takes the SDC, level or orientations as an option, with the
+       800 MHz grade's as the default, and prints the period that it read.
+       Flat timing fails when the SDC's ``core_clk`` period differs from the
+       configuration's ``period_ns``, and the IR map when it differs from the
+       level's limits. The grade's recipes (``mk/checks900.mk``) pass the
+       grade's SDCs, levels and orientations.
+     - ``flat-timing-900-bad-input`` (a 1250 ps session summary judged against
+       the grade's configurations fails), ``ir-map-900-bad-input``,
+       ``floorplan-top-900-bad-input``; release 1.0's databases timed flat at
+       the grade's SDCs read -88.8 ps at SS, the select path into
+       ``word_any``, where the 800 MHz grade's SDCs read +50.2 ps.
+   * - R21
+     - The top's ``levels`` check and each tree unit's power come from the
+       sign-off run of the macro's name. Without ``report``,
+       ``keener_rfc_900`` passes ``levels`` on release 1.0's unit run at
+       1.25 ns, counts each unit at 24.97 mW instead of about 28 mW, and fails
+       in a clean grade build, where no release 1.0 unit run exists.
+     - high
+     - The tree unit's ``[[macro]]`` in ``signoff/keener_rfc_900.toml`` sets
+       ``report = "build/signoff/tree_unit_900/report.json"``, and the grade's
+       IR map of the top takes the unit power of ``tree_unit_900``'s run.
+     - ``levels`` in the sign-off of ``keener_rfc_900``; the recipe
+       ``ir-map-keener_rfc_900``.
+   * - R22
+     - ``[frozen]`` over ports, pins, pin order and outline says nothing of
+       the reserved M7 bands or the M9 straps, and a rewritten
+       ``signoff/keener_rfc.sources.toml`` would break the sign-off of
+       releases 1.0 and 1.1, which include it.
+     - high
+     - The grade's grid stage keeps ``BUMP_SOURCES`` at that file and stops
+       when the built straps differ from it, so the file is never rewritten
+       and the bump plan is proved unchanged. ``make handoff-900`` compares
+       the grade's M7 band and bump tables byte for byte with release 1.x's.
+     - The grade top's power grid stage (it passes only with the straps of
+       the committed sources file); ``make handoff-900``.
+   * - R23
+     - The sign-off command runs the bench at the design description's clock.
+       With release 1.x's description the workload runs at 800 MHz, and
+       ``power`` fails on its 1% rule against the grade's SDC.
+     - high
+     - ``grade900/describe.py`` writes the grade's own descriptions,
+       ``keener_rfc_900.json`` and ``tree_unit_900.json``, with ``core_clk``
+       at 1.111 ns, into the patched copy.
+     - The function checks of both grade levels: every bench run passes at
+       the grade's period (1.112 ns after rounding of the half period to
+       whole picoseconds), with 10,871 cycles a foreground tile.
+   * - R24
+     - A release 1.0 database as the ``[frozen]`` start makes the grade's
+       build also build the release 1.0 top, about 8 to 9 hours in all with
+       the sign-offs.
+     - medium
+     - The start of each grade level is an outline-and-pins DEF, written once
+       from release 1.0's database by ``scripts/write_outline_def.py``
+       (``make frozen-outlines``) and committed in ``signoff/frozen/``. It
+       holds the pins, the rows that give the core, and the placed macros,
+       since the sign-off command refuses a start without cells. The release
+       sign-off of each grade level is run once, with ``--release``.
+     - ``frozen`` in the sign-off of ``tree_unit_900`` (4 of 4 items) and a
+       trial of the top's DEF against release 1.1's top (4 of 4);
+       ``frozen-outlines-bad-input``.
 
 Cases of the RLAST check (release 1.1)
 --------------------------------------

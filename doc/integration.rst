@@ -601,6 +601,28 @@ elsewhere, drive its inputs the same way. In flat timing of the release build
 the worst slew at SS was 290.77 ps (limit 320 ps), at the input of one of
 these buffers.
 
+Taking either grade
+-------------------
+
+Release 1.2, the 900 MHz speed grade, drops into the place of release 1.1.
+Its die and core outline, pins and pin order, the tree units' places, the
+reserved M7 bands and the M9 straps and bump landing are those of release
+1.x, so the chip's floorplan, bump map and routes across the block serve
+both grades. The grade's sign-off configurations hold the outline, pins and
+pin order against release 1.0's with a ``[frozen]`` table, and the grade
+keeps ``signoff/keener_rfc.sources.toml`` unchanged.
+
+``make handoff-900`` writes the grade's views into
+``build/handoff/release_1_2/`` under release 1.x's file names: the top's GDS,
+abstract with the M7 bands open, netlist, parasitics, timing models and mode
+SDCs, and the tree unit's mode SDCs. The tree unit's other views are release
+1.0's, because the grade takes the routed tree unit as it is. The target
+fails unless the grade's M7 band and bump tables equal release 1.x's byte for
+byte. To take the faster grade, you replace the top's views and both levels'
+SDCs with those of ``release_1_2`` and close the chip at 1.111 ns on
+``core_clk``. Each port budget in nanoseconds is unchanged, so the logic
+outside the block gets the same time as at 800 MHz and the block keeps less.
+
 What was not checked
 --------------------
 

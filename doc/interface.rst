@@ -17,7 +17,8 @@ Clocks and resets
      - Description
    * - ``core_clk``
      - in
-     - core clock, 800 MHz; the AXI4 and AXI4-Stream ports are synchronous to it
+     - core clock, 800 MHz, or 900 MHz in the speed grade of release 1.2; the
+       AXI4 and AXI4-Stream ports are synchronous to it
    * - ``core_rst_n``
      - in
      - core reset, asynchronous, active low; also the reset of the fabric port
@@ -358,3 +359,13 @@ Chains 0 to 15 lie in the tree units, chain ``4k + j`` being chain ``j`` of
 ``reg_clk`` flops. Every chain is at most 1,500 flops long. In shift mode
 ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. In
 functional mode ``scan_en`` and ``test_mode`` are 0.
+
+900 MHz speed grade
+-------------------
+
+Release 1.2 runs ``core_clk`` at up to 900 MHz. Its ports, pin order,
+registers, reset values and handshakes are those of release 1.1, the
+``RLAST_ERROR`` bit included, and a tile takes the same number of core clock
+cycles. Nothing else differs for you: at 900 MHz the block does the same work
+in 8/9 of the time, and the AXI4 and label stream budgets outside the block
+stay at 625 ps and 500 ps.

@@ -600,3 +600,79 @@ by ``make signoff`` from a clean checkout (tree unit run 7 and top run 8 in
 unit run 10 and top run 11), which passed sign-off at both levels. A later
 change to ``rtl/`` needs a reason from a report, a review row or a failing
 test, named in its commit and in the run record that follows it.
+
+900 MHz speed grade
+-------------------
+
+Release 1.2 is a faster speed grade of release 1.1: the same function, the
+RLAST check included, with ``core_clk`` at 1.111 ns (900 MHz) at SS, 0.63 V,
+100 C. It keeps release 1.x's die and core outline, pins and pin order, the
+tree unit's footprint and places, the reserved M7 bands and the M9 straps
+and bump landing, so that the chip can take either grade without a change.
+Releases 1.0 and 1.1 keep their sources and results, and the grade is built
+beside them (``make signoff-900``).
+
+Clocking and budgets
+~~~~~~~~~~~~~~~~~~~~
+
+Only the core clock changes. The register port clock, the 10 ns shift clock,
+the uncertainties, the derates and every port budget in nanoseconds are those
+of the 800 MHz grade, so an AXI4 or scan port keeps 625 ps outside and now
+has 446 ps inside, and each bound of one core cycle on a register port
+crossing is 1111 ps. The grade's constraints are
+``constraints/keener_rfc_900*.sdc`` and ``constraints/tree_unit_900*.sdc``.
+
+The tree unit is release 1.0's routed unit, taken as it is. Its port budgets
+were derived again from the top's paths: timed flat at the grade's
+constraints, the top takes at most 469 ps of a path into a unit pin (the
+synchronous core reset, 411 ps on a data pin) and 124 ps of a path out of
+one. The unit keeps 500 ps outside on its inputs, which leaves 571 ps inside,
+and its outputs get 250 ps.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1.25 ns the top's worst path ran from the staging read select,
+``read_select[0]``, to the issue's word marks, ``word_any``. The select bit
+chose between the lower and the upper SRAM of each column, whose read pins
+were 85 um apart, so it drove 514 mux inputs across the SRAM block, and the
+SRAMs' own clocks came about 89 ps after the capture registers'. Timed flat at
+1.111 ns, release 1.0's layout misses by 88.8 ps on this path. The grade
+removes its causes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - One read flag per staging SRAM, and each pixel's foreground mark
+       computed from each SRAM's data before the select
+       (``grade900/pixel_marks_rtl.patch``)
+     - The foreground marks that set ``word_any`` no longer pass through the
+       128-bit select, and each flag gates only its own SRAM's 128 data bits
+       and eight marks. The function is release 1.1's: after a read, the four
+       flags are the one-hot form of the old select.
+   * - Lower SRAM of each column mirrored (west MX, east R180)
+     - The read pins lie on the lower 36.6 um of an SRAM's pin edge. Mirrored,
+       the lower SRAM's read pins face the gap next to the upper SRAM's, and
+       all read pins lie within 74 um instead of 121 um.
+   * - Each staging SRAM's clock buffer driven from the net above its leaf
+     - The buffer takes the leaf's place in the clock tree, so the SRAM's
+       clock no longer arrives a buffer after its neighbours'. An SRAM that
+       already hangs on an inner buffer stays there.
+
+The flow keeps the 800 MHz grade's settings otherwise, including the setup
+repair margin of 100 ps at the clock tree and global route. With the three
+changes the ``word_any`` paths had +98.7 ps at global route, and the worst
+path of the top moved to the scan ports of the tree units, which cross the
+die from their pins.
+
+Patches and sources
+~~~~~~~~~~~~~~~~~~~
+
+``make grade900-source`` copies ``rtl/``, ``tb/`` and ``model/`` to
+``build/grade900/source``, applies release 1.1's patches from ``eco/`` and
+then the grade's from ``grade900/``, each in name order, and writes the
+grade's design descriptions beside them. A change that the grade needs is a
+patch of its own in ``grade900/``, with its reason in the table above.

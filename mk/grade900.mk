@@ -111,3 +111,84 @@ keener_rfc_900-cts: $(KEENER_RFC_900_RESULTS)/4_cts.odb
 keener_rfc_900-grt: $(KEENER_RFC_900_RESULTS)/5_1_grt.odb
 keener_rfc_900-route: $(KEENER_RFC_900_RESULTS)/5_route.odb
 keener_rfc_900-final: $(KEENER_RFC_900_ECO)/6_final.gds
+
+# Sign-off
+# The grade's own checks run after both sign-offs, since the IR maps take the
+# workload's power from them. SIGNOFF_900_ARGS = --release makes each level's
+# one sign-off run its release run.
+SIGNOFF_900_ARGS ?=
+.PHONY: signoff-900 signoff-tree_unit_900 signoff-keener_rfc_900
+signoff-tree_unit_900: tree_unit-abstract grade900-source
+	signoff run signoff/tree_unit_900.toml $(SIGNOFF_900_ARGS) -j $(NUM_CORES)
+signoff-keener_rfc_900: tree_unit-abstract keener_rfc_900-final grade900-source
+	signoff run signoff/keener_rfc_900.toml $(SIGNOFF_900_ARGS) -j $(NUM_CORES)
+
+own-xcheck-900: grade900-source
+own-slvt-900 own-scan-keener_rfc_900 flat-timing-900 ir-map-keener_rfc_900: tree_unit-abstract keener_rfc_900-final
+own-scan-tree_unit_900 ir-map-tree_unit_900: tree_unit-abstract
+own-floorplan-keener_rfc_900: keener_rfc_900-final
+
+# The top's sign-off runs after the tree unit's, whatever its verdict, since
+# its levels check reads the tree unit's report.
+signoff-900:
+	status=0; \
+	$(MAKE) --no-print-directory -k signoff-tree_unit_900 keener_rfc_900-final || status=1; \
+	$(MAKE) --no-print-directory -k signoff-keener_rfc_900 || status=1; \
+	$(MAKE) --no-print-directory -k own-checks-900 || status=1; \
+	exit $$status
+
+# Hand-off
+# The grade's views go to a folder of their own under release 1.x's names, so
+# that the chip takes either grade from the same names. The tree unit is
+# release 1.0's, so only its constraints differ. The M7 band and bump tables
+# must equal release 1.x's byte for byte.
+HANDOFF_900 = $(HANDOFF)/release_1_2
+HANDOFF_900_FILES = $(foreach level,tree_unit keener_rfc,$(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc)) \
+  keener_rfc.gds keener_rfc.lef keener_rfc.v keener_rfc.spef \
+  $(foreach corner,$(HANDOFF_CORNERS),keener_rfc_$(corner).lib) keener_rfc_m7_bands.csv keener_rfc_bumps.csv
+TREE_UNIT_900_SDC_func = constraints/tree_unit_900_func.sdc
+TREE_UNIT_900_SDC_shift = constraints/tree_unit_shift.sdc
+KEENER_RFC_900_SDC_func = constraints/keener_rfc_900_func.sdc
+KEENER_RFC_900_SDC_shift = constraints/keener_rfc_900_shift.sdc
+
+$(KEENER_RFC_900_ECO)/keener_rfc.lef: $(KEENER_RFC_900_ECO)/6_final.gds
+	$(call top_abstract,$(KEENER_RFC_900_ECO),$(KEENER_RFC_900_ECO_ORFS))
+
+# mode SDC of one level as handoff_sdc writes it: $(1) the file name, $(2)
+# the repaired results, $(3) the mode's constraints, $(4) the flow command
+define handoff_900_sdc
+	MODE_SDC_NAME=$(1) MODE_SDC_STEP=write MODE_SDC_READ=$(ROOT)/$(3) \
+	  MODE_SDC_WRITE=$(HANDOFF_900)/$(1).sdc MODE_SDC_SLACK=$(2)/handoff_900_$(1).slack \
+	  MODE_SDC_ODB=$(2)/6_final.odb MODE_SDC_SPEF=$(2)/6_final.spef \
+	  MODE_SDC_LIBS="$(call flow_setting,$(4),SLOW_LIB_FILES)" \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) $(ROOT)/scripts/write_mode_sdc.tcl
+	MODE_SDC_NAME=$(1) MODE_SDC_STEP=check MODE_SDC_READ=$(HANDOFF_900)/$(1).sdc \
+	  MODE_SDC_SLACK=$(2)/handoff_900_$(1).slack \
+	  MODE_SDC_ODB=$(2)/6_final.odb MODE_SDC_SPEF=$(2)/6_final.spef \
+	  MODE_SDC_LIBS="$(call flow_setting,$(4),SLOW_LIB_FILES)" \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) $(ROOT)/scripts/write_mode_sdc.tcl
+endef
+
+.PHONY: handoff-900
+handoff-900: handoff-1.0 keener_rfc_900-final
+	$(MAKE) --no-print-directory $(KEENER_RFC_900_ECO)/keener_rfc.lef
+	rm -rf $(HANDOFF_900)
+	mkdir -p $(HANDOFF_900)
+	$(call handoff_level,keener_rfc,$(KEENER_RFC_900_ECO),$(HANDOFF_900))
+	BANDS_ODB=$(KEENER_RFC_900_ECO)/6_final.odb BANDS_TABLE=$(HANDOFF_900)/keener_rfc_m7_bands.csv \
+	  M7_BAND_PERIOD=$(call flow_setting,$(KEENER_RFC_900_ECO_ORFS),M7_BAND_PERIOD) \
+	  M7_BAND_TRACKS=$(call flow_setting,$(KEENER_RFC_900_ECO_ORFS),M7_BAND_TRACKS) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) $(ROOT)/scripts/m7_bands.tcl
+	$(PYTHON) $(ROOT)/scripts/open_m7_bands.py --bands $(HANDOFF_900)/keener_rfc_m7_bands.csv \
+	  --lef $(KEENER_RFC_900_ECO)/keener_rfc.lef --out $(HANDOFF_900)/keener_rfc.lef
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_900_sdc,tree_unit_$(mode),$(TREE_UNIT_ECO),$(TREE_UNIT_900_SDC_$(mode)),$(TREE_UNIT_ECO_ORFS))
+	)
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_900_sdc,keener_rfc_$(mode),$(KEENER_RFC_900_ECO),$(KEENER_RFC_900_SDC_$(mode)),$(KEENER_RFC_900_ECO_ORFS))
+	)
+	$(PYTHON) $(ROOT)/scripts/write_bumps.py --def $(KEENER_RFC_900_ECO)/6_final.def \
+	  --out $(HANDOFF_900)/keener_rfc_bumps.csv
+	cmp $(HANDOFF)/keener_rfc_bumps.csv $(HANDOFF_900)/keener_rfc_bumps.csv
+	cmp $(HANDOFF)/keener_rfc_m7_bands.csv $(HANDOFF_900)/keener_rfc_m7_bands.csv
+	@cd $(HANDOFF_900) && for file in $(HANDOFF_900_FILES); do \
+	  test -s $$file || { echo "handoff: release_1_2/$$file is missing or empty"; exit 1; }; done
+	@echo "handoff: $(words $(HANDOFF_900_FILES)) files of release 1.2 in $(HANDOFF_900); the tree unit's other views are release 1.0's in $(HANDOFF)"

@@ -248,3 +248,13 @@ tree unit views are estimates.
      - 0 router, 0 in sign-off
      - 3,840.2
      - ``keener_rfc_12_rlast_eco.rst``, ``release_1_1.rst``
+   * - 900-1
+     - 900 MHz grade, trials to global route and first build
+       (stopped at global route, GRT-0116)
+     - +20.0 at global route
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - ``keener_rfc_900_1_trials.rst``

@@ -49,3 +49,19 @@ tree_unit,setup_slack_ns,0.241863
 tree_unit,synth_cells,9804
 tree_unit,timed_endpoints,6658
 tree_unit,wire_length_um,183783
+tree_unit_900,bench_background_tile_cycles,517
+tree_unit_900,bench_tile_cycles,10871
+tree_unit_900,bench_workload_end_ns,51512
+tree_unit_900,bench_workload_start_ns,2749
+tree_unit_900,cell_area_um2,1585.04
+tree_unit_900,core_area_um2,18383.7
+tree_unit_900,die_area_um2,18686.7
+tree_unit_900,excepted_endpoints,0
+tree_unit_900,exceptions,3
+tree_unit_900,hold_slack_ns,0.011756
+tree_unit_900,period_ns,1.111
+tree_unit_900,power_mw,27.8185
+tree_unit_900,setup_slack_ns,0.102863
+tree_unit_900,synth_cells,9804
+tree_unit_900,timed_endpoints,6658
+tree_unit_900,wire_length_um,183783

@@ -23,13 +23,14 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram_256x128"
 
-# ports: registered next to the unit's pins on both sides, so a top-to-unit
-# path is one flop-to-flop path shared out as 0.5 ns outside each pin
+# ports: registered next to the unit's pins on both sides; the top takes at
+# most 0.47 ns of a path into a unit and 0.124 ns of one out of it
+# (constraints/tree_unit_900.sdc)
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_ns = [0.02, 0.5]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.25]
 
 # ports: the shift clock of 10 ns, less about 1 ns spent in the top
 [[timing.port]]

@@ -1,0 +1,70 @@
+900 MHz grade, top trials to global route
+==========================================
+
+Each trial built the grade's top from its own synthesis to global route in a
+scratch folder at 1.111 ns, with release 1.0's tree unit views, 4 threads,
+and the 800 MHz grade's setup repair margin of 100 ps. The worst paths at
+global route were read with ``scripts/worst_paths.tcl``, which routes the
+stage's database globally again and reports with the flow's SS Liberty and
+layer resistances.
+
+Release 1.0's layout timed flat at the grade's constraints misses by 88.8 ps
+at SS, on ``u_staging.read_select[0]`` to ``u_issue.word_any[55]``, so the
+unchanged trial shows what the repair margin alone does with the old
+structure.
+
+.. list-table:: Worst setup at SS, ps
+   :header-rows: 1
+
+   * - Trial
+     - After the clock tree's repair
+     - Global route, worst path
+     - ``word_any`` at global route
+   * - t0: release 1.1's RTL and floorplan, grade SDC
+     - +25.4
+     - +25.1, ``u_tree_3/scan_in[3]``
+     - not among the 20 worst endpoints, so above +61.1
+   * - t1: pixel marks before the select, one read flag per SRAM, lower
+       SRAMs mirrored, SRAM clock buffers one level up
+     - +26.7
+     - +20.0, ``u_tree_1/scan_in[3]``
+     - +98.7 (``word_any[30]``, the 20th worst endpoint)
+   * - t2: as t1, SRAM clock buffers two levels up
+     - +26.2
+     - +17.2
+     - not read
+
+In t0 the repair margin bought the select path back with upsized and
+swapped cells, and ``fill_data`` paths from the SRAMs followed at +53 ps. In
+t1 the select class is gone from the worst paths. The worst paths of both
+are now the tree units' scan inputs. Each runs from a ``scan_in`` port with
+the AXI4 budget of 625 ps outside, over about 170 ps of buffered wire across
+the die, to the unit's pin::
+
+  625.0 1143.8 v input external delay
+   24.2 1173.6 v wire1755/Y (BUFx16f_ASAP7_75t_SL)
+   92.3 1265.9 v place3787/Y (BUFx12f_ASAP7_75t_SL)
+   49.6 1315.5 v unit_input_buffer_6074546/Y (BUFx6f_ASAP7_75t_SL)
+        1335.7   data required time
+          20.0   slack (MET)
+
+The pins and budgets are frozen, so these paths stay; they met at global
+route in every trial. Two levels up gained nothing over one, so the grade
+takes t1's setting.
+
+The trials' SRAM clock hook moved a buffer one level up also when the
+nearest tree buffer was an inner one, which hung one SRAM on the root net in
+t1. The hook now moves only buffers that hang on a leaf.
+
+First build
+-----------
+
+The grade's top was then built in the project's build folder by ``make
+keener_rfc_900-final NUM_CORES=8`` from commit ``d37f3c6`` with the corrected
+hook (two SRAM buffers moved one level up, two left on inner buffers).
+Setup was +27.6 ps and hold +14.1 ps after the clock tree's repair. Global
+route stopped with GRT-0116 in the incremental route after
+``repair_design`` had added 19 slew buffers, although the first global route
+had no overflow (M3 18.9% used). The same steps run again on the clock tree
+database at 4 threads, with the congestion allowed and reported, ended
+without congestion. The cause was not found, and the top was not routed.

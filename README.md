@@ -61,6 +61,47 @@ stays the base: its figures hold on the changed top, where these differ:
 
 ![Release 1.1's ECO: the 225 cells that it added to the routed top (red), over the unchanged cells, SRAMs (yellow) and a tree unit's edge (blue), drawn by flow/scripts/save_eco_image.tcl](runs/keener_rfc_eco_layout.png)
 
+## Release 1.2 (900 MHz speed grade, in progress)
+
+Release 1.2 is a 900 MHz speed grade of release 1.1 (`core_clk` at
+1.111 ns at SS) in release 1.x's outline, pins, pin order, unit footprint,
+M7 bands and bump plan. It is not released yet, and no build of it has
+passed sign-off. Its sources build beside releases 1.0 and 1.1, whose
+sources and recipes are unchanged: the levels `tree_unit_900` and
+`keener_rfc_900` (`signoff/*_900.toml`, with the specification's limits in
+`signoff/*_900.limits.toml`), the grade's constraints
+(`constraints/*_900*.sdc`), a patched copy made by `make grade900-source`
+(release 1.1's patches, then `grade900/pixel_marks_rtl.patch`), the top's
+flow variant `flow/keener_rfc_900/`, and `make signoff-900` and `make
+handoff-900` (`mk/grade900.mk`). The plan's section "900 MHz speed grade"
+gives its budgets and the reason for each change.
+
+Closed so far:
+
+- Both grade levels pass the function checks (`lock`, `design`, `bench`,
+  `coverage`, `mutants`) with the locked bench at 1.111 ns: 10,871 cycles a
+  foreground tile and 517 a background tile, coverage and surviving mutants
+  as in release 1.1; the four-state reset check passes on the grade's copy.
+- `tree_unit_900`, release 1.0's routed tree unit taken as it is under the
+  grade's constraints, gives SIGNOFF PASS (29 checks, `frozen` among them)
+  in its run with `--record` on this machine's working build: setup
+  +102.9 ps at SS, hold +11.8 ps, 27.82 mW at the workload. Its first run
+  had failed only `record`, since `runs/signoff.csv` had no row for the
+  level. This is not a `--release` verdict.
+- The own checks read the grade's SDCs, levels and SRAM orientations, and
+  each new case is seen to fail on a bad input.
+- The grade's top reached global route in trials with +20.0 ps of setup at
+  SS, the `word_any` paths at +98.7 ps (`runs/keener_rfc_900_1_trials.rst`).
+
+Open:
+
+- The grade's top has not been routed. Its first build stopped at global
+  route with GRT-0116 in the incremental route after slew repair; the cause
+  is not known.
+- No `--release` verdict, own-check result on a grade layout, IR map, power
+  figure or hand-off of the grade exists yet.
+- CI does not yet run the grade's function checks or its bad-input cases.
+
 ## Targets and results
 
 Every figure comes from the release build and from the sign-off command's runs
