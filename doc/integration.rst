@@ -612,14 +612,18 @@ both grades. The grade's sign-off configurations hold the outline, pins and
 pin order against release 1.0's with a ``[frozen]`` table, and the grade
 keeps ``signoff/keener_rfc.sources.toml`` unchanged.
 
-``make handoff-900`` writes the grade's views into
-``build/handoff/release_1_2/`` under release 1.x's file names: the top's GDS,
-abstract with the M7 bands open, netlist, parasitics, timing models and mode
-SDCs, and the tree unit's mode SDCs. The tree unit's other views are release
-1.0's, because the grade takes the routed tree unit as it is. The target
-fails unless the grade's M7 band and bump tables equal release 1.x's byte for
-byte. To take the faster grade, you replace the top's views and both levels'
-SDCs with those of ``release_1_2`` and close the chip at 1.111 ns on
+``make handoff-900`` writes the grade's views into ``build/handoff_900/``
+under release 1.x's file names, the same set as ``make handoff`` writes for
+release 1.0: both levels' GDS, abstracts (the top's with the M7 bands open),
+netlists, parasitics, timing models and mode SDCs, the band and bump tables,
+the power plan and the bump sources. The tree unit's views other than its
+SDCs are those of release 1.0's routed unit, because the grade takes it as it
+is. The target fails unless the grade's M7 band and bump tables equal release
+1.0's byte for byte; those are kept in ``signoff/frozen/`` (``make
+frozen-tables``, from release 1.0's final database with the recipes of ``make
+handoff-1.0``), so the grade's hand-off builds no 1.0 top. To take the faster
+grade, you replace the top's views and both levels'
+SDCs with those of ``build/handoff_900/`` and close the chip at 1.111 ns on
 ``core_clk``. Each port budget in nanoseconds is unchanged, so the logic
 outside the block gets the same time as at 800 MHz and the block keeps less.
 

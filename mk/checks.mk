@@ -49,7 +49,8 @@ ci-tree-views: ci-tree-place
 
 # everything that CI runs
 .PHONY: ci
-ci: model-test xcheck ir-map-bad-input flat-timing-bad-input bump-plan-bad-input m7-bands-bad-input plan-bad-input function-tree_unit function-keener_rfc function-keener_rfc_eco early-tree_unit early-keener_rfc
+ci: model-test xcheck ir-map-bad-input flat-timing-bad-input bump-plan-bad-input m7-bands-bad-input plan-bad-input function-tree_unit function-keener_rfc function-keener_rfc_eco early-tree_unit early-keener_rfc \
+  ci-900
 	@echo "ci: every check passed"
 
 # every level to GDS, then the sign-off command and the own scripts; run

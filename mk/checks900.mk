@@ -11,6 +11,27 @@ GRADE_SRAM_ORIENTS = west_lower MX west_upper R0 east_lower R180 east_upper MY
 GRADE_SDC = --sdc func=constraints/keener_rfc_900_func.sdc --sdc shift=constraints/keener_rfc_900_shift.sdc
 GRADE_CONFIGS = --signoff-config signoff/keener_rfc_900.toml signoff/tree_unit_900.toml
 
+# Function checks of the grade's levels (lock, design, bench, coverage,
+# mutants), with the grade's descriptions at 1.111 ns, and the tree unit's
+# constraints and taps after placement: the grade's tree unit is release
+# 1.0's, placed by ci-tree-place.
+.PHONY: function-tree_unit_900 function-keener_rfc_900 early-tree_unit_900
+function-tree_unit_900: grade900-source
+	signoff run signoff/tree_unit_900.toml --only $(SIGNOFF_FUNCTION) -j $(NUM_CORES) \
+	  --out $(SIGNOFF_OUT)/tree_unit_900
+function-keener_rfc_900: grade900-source
+	signoff run signoff/keener_rfc_900.toml --only $(SIGNOFF_FUNCTION) -j $(NUM_CORES) \
+	  --out $(SIGNOFF_OUT)/keener_rfc_900
+early-tree_unit_900: ci-tree-place grade900-source
+	signoff run signoff/tree_unit_900.toml --early $(TREE_UNIT_RESULTS)/3_place.odb \
+	  --out $(SIGNOFF_OUT)/tree_unit_900.early
+
+# what CI runs of the grade: the checks above and the bad inputs that need no build
+CI_900 = function-tree_unit_900 function-keener_rfc_900 early-tree_unit_900 \
+  flat-timing-900-bad-input flat-timing-900-crossing-bad-input
+.PHONY: ci-900
+ci-900: $(CI_900)
+
 # own checks, each a target of its own so that make -k runs them all
 OWN_CHECKS_900 = own-xcheck-900 own-slvt-900 own-scan-tree_unit_900 own-scan-keener_rfc_900 \
   own-floorplan-keener_rfc_900 flat-timing-900 ir-map-tree_unit_900 ir-map-keener_rfc_900

@@ -16,6 +16,18 @@ frozen-outlines:
 	$(OUTLINE_DEF) --macros --odb $(FROZEN_TREE_UNIT_ODB) --def signoff/frozen/tree_unit_outline.def
 	$(OUTLINE_DEF) --macros --odb $(FROZEN_TOP_ODB) --def signoff/frozen/keener_rfc_outline.def
 
+# The top's M7 band table and bump table of release 1.0, written by the same
+# recipes as make handoff-1.0 writes them, so that the grade's hand-off can
+# compare its own with them byte for byte without building the 1.0 top.
+FROZEN_TOP_DEF = $(FROZEN_TOP_ODB:.odb=.def)
+.PHONY: frozen-tables
+frozen-tables:
+	BANDS_ODB=$(FROZEN_TOP_ODB) BANDS_TABLE=signoff/frozen/keener_rfc_m7_bands.csv \
+	  M7_BAND_PERIOD=$(call flow_setting,$(KEENER_RFC_ECO_ORFS),M7_BAND_PERIOD) \
+	  M7_BAND_TRACKS=$(call flow_setting,$(KEENER_RFC_ECO_ORFS),M7_BAND_TRACKS) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/m7_bands.tcl
+	$(PYTHON) scripts/write_bumps.py --def $(FROZEN_TOP_DEF) --out signoff/frozen/keener_rfc_bumps.csv
+
 # A tree unit whose clock pin lost its shapes must fail the read-back and
 # leave no DEF behind
 OUTLINE_BAD_DIR = build/frozen

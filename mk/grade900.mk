@@ -50,6 +50,7 @@ KEENER_RFC_900_FLOORPLAN_INPUTS = flow/keener_rfc/macro_place.tcl flow/keener_rf
   flow/scripts/scan_swap.tcl
 KEENER_RFC_900_PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/keener_rfc/post_resize.tcl
 KEENER_RFC_900_CTS_INPUTS = flow/keener_rfc/pre_cts.tcl flow/scripts/post_cts.tcl flow/keener_rfc_900/post_cts.tcl
+KEENER_RFC_900_GRT_INPUTS = flow/keener_rfc_900/pre_global_route.tcl
 
 $(KEENER_RFC_900_STAMPS)/synth: FORCE
 	$(call update_stamp,$(KEENER_RFC_900_SYNTH_INPUTS))
@@ -59,6 +60,8 @@ $(KEENER_RFC_900_STAMPS)/place: FORCE
 	$(call update_stamp,$(KEENER_RFC_900_PLACE_INPUTS))
 $(KEENER_RFC_900_STAMPS)/cts: FORCE
 	$(call update_stamp,$(KEENER_RFC_900_CTS_INPUTS))
+$(KEENER_RFC_900_STAMPS)/grt: FORCE
+	$(call update_stamp,$(KEENER_RFC_900_GRT_INPUTS))
 
 $(KEENER_RFC_900_RESULTS)/1_synth.odb: $(KEENER_RFC_900_STAMPS)/synth $(KEENER_RFC_TREE_VIEWS) \
     $(GRADE_COPY)/designs/keener_rfc_900.json
@@ -74,8 +77,11 @@ $(KEENER_RFC_900_RESULTS)/3_place.odb: $(KEENER_RFC_900_RESULTS)/2_floorplan.odb
 $(KEENER_RFC_900_RESULTS)/4_cts.odb: $(KEENER_RFC_900_RESULTS)/3_place.odb $(KEENER_RFC_900_STAMPS)/cts
 	$(KEENER_RFC_900_ORFS) do-cts
 
-$(KEENER_RFC_900_RESULTS)/5_1_grt.odb: $(KEENER_RFC_900_RESULTS)/4_cts.odb
-	$(KEENER_RFC_900_ORFS) do-5_1_grt
+# The global route stage's hook follows each incremental route with a full
+# one (reason in the hook). It is given here, on the stage's own command, so
+# that the stages before it keep their inputs.
+$(KEENER_RFC_900_RESULTS)/5_1_grt.odb: $(KEENER_RFC_900_RESULTS)/4_cts.odb $(KEENER_RFC_900_STAMPS)/grt
+	$(KEENER_RFC_900_ORFS) PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/keener_rfc_900/pre_global_route.tcl do-5_1_grt
 
 $(KEENER_RFC_900_RESULTS)/5_route.odb: $(KEENER_RFC_900_RESULTS)/5_1_grt.odb
 	$(KEENER_RFC_900_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -140,12 +146,12 @@ signoff-900:
 # Hand-off
 # The grade's views go to a folder of their own under release 1.x's names, so
 # that the chip takes either grade from the same names. The tree unit is
-# release 1.0's, so only its constraints differ. The M7 band and bump tables
-# must equal release 1.x's byte for byte.
-HANDOFF_900 = $(HANDOFF)/release_1_2
-HANDOFF_900_FILES = $(foreach level,tree_unit keener_rfc,$(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc)) \
-  keener_rfc.gds keener_rfc.lef keener_rfc.v keener_rfc.spef \
-  $(foreach corner,$(HANDOFF_CORNERS),keener_rfc_$(corner).lib) keener_rfc_m7_bands.csv keener_rfc_bumps.csv
+# release 1.0's routed unit, so its views are those of the build's tree unit
+# with the grade's constraints. The M7 band and bump tables must equal release
+# 1.x's byte for byte: those are kept in signoff/frozen (make frozen-tables),
+# so that no 1.0 top is built here.
+HANDOFF_900 = $(ROOT)/build/handoff_900
+HANDOFF_900_FILES = $(HANDOFF_FILES)
 TREE_UNIT_900_SDC_func = constraints/tree_unit_900_func.sdc
 TREE_UNIT_900_SDC_shift = constraints/tree_unit_shift.sdc
 KEENER_RFC_900_SDC_func = constraints/keener_rfc_900_func.sdc
@@ -170,10 +176,12 @@ define handoff_900_sdc
 endef
 
 .PHONY: handoff-900
-handoff-900: handoff-1.0 keener_rfc_900-final
+handoff-900: tree_unit-abstract keener_rfc_900-final
 	$(MAKE) --no-print-directory $(KEENER_RFC_900_ECO)/keener_rfc.lef
 	rm -rf $(HANDOFF_900)
 	mkdir -p $(HANDOFF_900)
+	$(call handoff_level,tree_unit,$(TREE_UNIT_ECO),$(HANDOFF_900))
+	cp $(TREE_UNIT_ECO)/tree_unit.lef $(HANDOFF_900)/tree_unit.lef
 	$(call handoff_level,keener_rfc,$(KEENER_RFC_900_ECO),$(HANDOFF_900))
 	BANDS_ODB=$(KEENER_RFC_900_ECO)/6_final.odb BANDS_TABLE=$(HANDOFF_900)/keener_rfc_m7_bands.csv \
 	  M7_BAND_PERIOD=$(call flow_setting,$(KEENER_RFC_900_ECO_ORFS),M7_BAND_PERIOD) \
@@ -187,8 +195,10 @@ handoff-900: handoff-1.0 keener_rfc_900-final
 	)
 	$(PYTHON) $(ROOT)/scripts/write_bumps.py --def $(KEENER_RFC_900_ECO)/6_final.def \
 	  --out $(HANDOFF_900)/keener_rfc_bumps.csv
-	cmp $(HANDOFF)/keener_rfc_bumps.csv $(HANDOFF_900)/keener_rfc_bumps.csv
-	cmp $(HANDOFF)/keener_rfc_m7_bands.csv $(HANDOFF_900)/keener_rfc_m7_bands.csv
+	cp $(KEENER_RFC_SOURCES) $(HANDOFF_900)/keener_rfc.sources.toml
+	$(call handoff_power_plan,$(TREE_UNIT_ECO),$(KEENER_RFC_900_ECO),$(HANDOFF_900))
+	cmp signoff/frozen/keener_rfc_bumps.csv $(HANDOFF_900)/keener_rfc_bumps.csv
+	cmp signoff/frozen/keener_rfc_m7_bands.csv $(HANDOFF_900)/keener_rfc_m7_bands.csv
 	@cd $(HANDOFF_900) && for file in $(HANDOFF_900_FILES); do \
-	  test -s $$file || { echo "handoff: release_1_2/$$file is missing or empty"; exit 1; }; done
-	@echo "handoff: $(words $(HANDOFF_900_FILES)) files of release 1.2 in $(HANDOFF_900); the tree unit's other views are release 1.0's in $(HANDOFF)"
+	  test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
+	@echo "handoff: $(words $(HANDOFF_900_FILES)) files of release 1.2 in $(HANDOFF_900)"

@@ -55,6 +55,17 @@ define handoff_level
 	for corner in $(HANDOFF_CORNERS); do cp $(2)/$(1)_$$corner.lib $(3)/ || exit 1; done
 endef
 
+# power plan from the built straps: $(1) is the tree unit's repaired results,
+# $(2) the top's, $(3) the folder it goes to
+define handoff_power_plan
+	STRAP_ODB=$(1)/6_final.odb STRAP_TABLE=$(1)/6_final_straps.csv \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) $(ROOT)/scripts/strap_table.tcl
+	STRAP_ODB=$(2)/6_final.odb STRAP_TABLE=$(2)/6_final_straps.csv \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) $(ROOT)/scripts/strap_table.tcl
+	$(PYTHON) $(ROOT)/flow/keener_rfc/bump_plan.py --built-straps $(2)/6_final_straps.csv \
+	  --built-straps-unit $(1)/6_final_straps.csv --plan $(3)/keener_rfc_power_plan.txt
+endef
+
 # mode SDC of one level: $(1) is the level, $(2) its repaired results, $(3)
 # the mode, $(4) the level's flow command, $(5) the folder it goes to
 # The mode SDCs call the sign-off tool's procedures, so the timer's own state
@@ -108,12 +119,7 @@ handoff-1.0: tree_unit-abstract keener_rfc-abstract
 
 # The bump and strap plan is measured from the supply wires of both final
 # databases, so it shows the grid as built.
-	STRAP_ODB=$(TREE_UNIT_ECO)/6_final.odb STRAP_TABLE=$(TREE_UNIT_ECO)/6_final_straps.csv \
-	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) $(ROOT)/scripts/strap_table.tcl
-	STRAP_ODB=$(KEENER_RFC_ECO)/6_final.odb STRAP_TABLE=$(KEENER_RFC_ECO)/6_final_straps.csv \
-	  $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES) $(ROOT)/scripts/strap_table.tcl
-	$(PYTHON) $(ROOT)/flow/keener_rfc/bump_plan.py --built-straps $(KEENER_RFC_ECO)/6_final_straps.csv \
-	  --built-straps-unit $(TREE_UNIT_ECO)/6_final_straps.csv --plan $(HANDOFF)/keener_rfc_power_plan.txt
+	$(call handoff_power_plan,$(TREE_UNIT_ECO),$(KEENER_RFC_ECO),$(HANDOFF))
 
 	@cd $(HANDOFF) && for file in $(HANDOFF_FILES); do \
 	  test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done

@@ -65,6 +65,27 @@ hook (two SRAM buffers moved one level up, two left on inner buffers).
 Setup was +27.6 ps and hold +14.1 ps after the clock tree's repair. Global
 route stopped with GRT-0116 in the incremental route after
 ``repair_design`` had added 19 slew buffers, although the first global route
-had no overflow (M3 18.9% used). The same steps run again on the clock tree
-database at 4 threads, with the congestion allowed and reported, ended
-without congestion. The cause was not found, and the top was not routed.
+had no overflow (M3 18.9% used).
+
+Global route stop
+-----------------
+
+A first repeat of those steps at 4 threads, with the congestion allowed,
+wrote no congestion report and was taken for a clean route. It was not a
+faithful repeat: it left out the stage's placement padding, and an
+incremental route writes no congestion report in this OpenROAD. A second
+repeat in a scratch folder, with the stage's own script and settings at 8
+threads, stopped the same way (GRT-0115 with the congestion allowed), again
+with no report and no marker in the database. The 19 buffers stand in the
+spine between x = 121 and 181 um, on ``fill_data`` and staging nets. The
+incremental route reroutes only the nets that detailed placement touched,
+over a demand map that it keeps itself, while the full route before it had
+used 11.6% of the resources with no overflow on any layer.
+
+The grade's global route stage therefore gets a hook
+(``flow/keener_rfc_900/pre_global_route.tcl``, given on the stage's command
+in ``mk/grade900.mk``): each incremental route may end congested, and a full
+route of the same placement follows with the stage's own arguments, not
+allowed any congestion. In the second build (below) the incremental route
+after ``repair_design`` ended congested as before, and the full route after
+it had no overflow on any layer (11.62% used, M3 18.80%).
