@@ -1,5 +1,5 @@
-# Global route of the 900 MHz speed grade's top: each incremental route is
-# followed by a full one
+# Global route of the 900 MHz speed grade's top: an incremental route that
+# ends congested is followed by a full one
 #
 # In the grade's first build, the incremental route after the global route
 # stage's repair_design stopped with GRT-0116 (routing finished with
@@ -9,9 +9,14 @@
 # reroutes only the nets that detailed placement touched, over a demand map
 # that it updates itself; a full route of the same placement is what the
 # stage's judgement rests on. So here the incremental route may end
-# congested, and a full route follows at once with the stage's own
-# arguments. That one is not allowed congestion: a real overflow still stops
-# the stage.
+# congested, and when it does (warning GRT-0115 in its output), a full route
+# follows at once with the stage's own arguments. That one is not allowed
+# congestion: a real overflow still stops the stage.
+#
+# A full route after an incremental one that ended clean is left out: after
+# the stage's last incremental route, which rerouted nothing, a full route
+# stopped with GRT-0229 on an edge usage of 65535 (an unsigned count below
+# zero) in the second build.
 #
 # The flow sources this file inside a procedure, so the wrapper and the
 # renamed command are given their global names.
@@ -26,8 +31,17 @@ if {[info commands ::grade_global_route] eq ""} {
     if {$index >= 0} {
       set report [lindex $args [expr {$index + 1}]]
     }
-    ::grade_global_route {*}$args -allow_congestion
-    puts "grade: incremental route done; full route of the same placement follows"
+    utl::teeStringBegin
+    set failed [catch {::grade_global_route {*}$args -allow_congestion} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+      error $message
+    }
+    if {[string first "GRT-0115" $output] < 0} {
+      puts "grade: incremental route ended without congestion"
+      return
+    }
+    puts "grade: incremental route ended congested; full route of the same placement follows"
     set full [list -congestion_report_file [expr {$report eq "" ? \
       "$::env(REPORTS_DIR)/congestion_full.rpt" : $report}]]
     return [::grade_global_route {*}$full {*}$::env(GLOBAL_ROUTE_ARGS)]
