@@ -86,6 +86,13 @@ The grade's global route stage therefore gets a hook
 (``flow/keener_rfc_900/pre_global_route.tcl``, given on the stage's command
 in ``mk/grade900.mk``): each incremental route may end congested, and a full
 route of the same placement follows with the stage's own arguments, not
-allowed any congestion. In the second build (below) the incremental route
-after ``repair_design`` ended congested as before, and the full route after
-it had no overflow on any layer (11.62% used, M3 18.80%).
+allowed any congestion. In the second build the incremental route after
+``repair_design`` ended congested as before, and the full route after it
+had no overflow on any layer (11.62% used, M3 18.80%); after the stage's
+repair_timing (setup +22.0 ps at SS against the margin of 100 ps, hold
+repaired to its 15 ps margin) the same held (11.64%). The hook then ran a
+full route also after the stage's last incremental route, which had
+rerouted nothing, and that stopped with GRT-0229, an edge usage of 65535 (a
+count below zero). The hook now runs the full route only when the
+incremental route's output holds warning GRT-0115, and the third build
+started again from the clock tree database.

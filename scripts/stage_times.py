@@ -16,11 +16,15 @@ FLOWS = [
     ("keener_rfc", "build/keener_rfc/logs/asap7/keener_rfc/base"),
     ("keener_rfc eco", "build/keener_rfc/logs/asap7/keener_rfc/eco"),
     ("keener_rfc rlast", "build/keener_rfc/logs/asap7/keener_rfc/rlast"),
+    ("keener_rfc_900", "build/keener_rfc_900/logs/asap7/keener_rfc/base"),
+    ("keener_rfc_900 eco", "build/keener_rfc_900/logs/asap7/keener_rfc/eco"),
 ]
 SIGNOFF = [
     ("tree_unit signoff", "build/signoff/tree_unit/report.json"),
     ("keener_rfc signoff", "build/signoff/keener_rfc/report.json"),
     ("keener_rfc_eco signoff", "build/signoff/keener_rfc_eco/report.json"),
+    ("tree_unit_900 signoff", "build/signoff/tree_unit_900/report.json"),
+    ("keener_rfc_900 signoff", "build/signoff/keener_rfc_900/report.json"),
 ]
 
 
