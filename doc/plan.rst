@@ -668,6 +668,14 @@ changes the ``word_any`` paths had +98.7 ps at global route, and the worst
 path of the top moved to the scan ports of the tree units, which cross the
 die from their pins.
 
+The grade's global route stage has one hook of its own,
+``flow/keener_rfc_900/pre_global_route.tcl``. In the grade's first build the
+incremental route after the stage's slew repair stopped with GRT-0116
+(congestion) while a full route of the same placement had no overflow on any
+layer at 11.6% usage. The hook lets an incremental route end congested and
+then routes the whole design again, with no congestion allowed, so that a
+real overflow still stops the stage (``runs/keener_rfc_900_1_trials.rst``).
+
 Patches and sources
 ~~~~~~~~~~~~~~~~~~~
 

@@ -93,17 +93,24 @@ $(KEENER_RFC_900_RESULTS)/6_final.odb: $(KEENER_RFC_900_RESULTS)/5_route.odb
 KEENER_RFC_900_ECO = $(KEENER_RFC_900_WORK)/results/asap7/keener_rfc/eco
 KEENER_RFC_900_ECO_ORFS = $(KEENER_RFC_900_ORFS) FLOW_VARIANT=eco
 KEENER_RFC_900_ECO_MARGINS = ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10
+# Repeaters on the long wires of setup paths under 50 ps, one every 60 um at
+# most, before the repair (reason in the grade's repair script)
+KEENER_RFC_900_ECO_REPEATERS = ECO_REPEATER_DISTANCE=60 ECO_REPEATER_SLACK=50 \
+  ECO_REPEATER_CELL=BUFx12f_ASAP7_75t_SL
+KEENER_RFC_900_ECO_SCRIPT = flow/keener_rfc_900/eco_repair.tcl
+KEENER_RFC_900_ECO_INPUTS = $(KEENER_RFC_900_ECO_SCRIPT) flow/keener_rfc_900/pre_global_route.tcl
 
 $(KEENER_RFC_900_STAMPS)/eco: FORCE
 	@mkdir -p $(dir $@)
-	@{ cd $(ROOT) && sha256sum $(ECO_INPUTS) && echo "$(KEENER_RFC_900_ECO_MARGINS)"; } > $@.new
+	@{ cd $(ROOT) && sha256sum $(ECO_INPUTS) $(KEENER_RFC_900_ECO_INPUTS) && \
+	  echo "$(KEENER_RFC_900_ECO_MARGINS) $(KEENER_RFC_900_ECO_REPEATERS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: eco inputs changed"; fi
 
 $(KEENER_RFC_900_ECO)/6_final.gds: $(KEENER_RFC_900_RESULTS)/6_final.odb $(KEENER_RFC_900_STAMPS)/eco
 	mkdir -p $(KEENER_RFC_900_ECO) $(KEENER_RFC_900_WORK)/logs/asap7/keener_rfc/eco
 	$(ECO_TIME) -o $(KEENER_RFC_900_WORK)/logs/asap7/keener_rfc/eco/eco_repair.log \
-	  $(KEENER_RFC_900_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_repair.tcl \
-	  ECO_SOURCE_DIR=$(KEENER_RFC_900_RESULTS) $(KEENER_RFC_900_ECO_MARGINS)
+	  $(KEENER_RFC_900_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/$(KEENER_RFC_900_ECO_SCRIPT) \
+	  ECO_SOURCE_DIR=$(KEENER_RFC_900_RESULTS) $(KEENER_RFC_900_ECO_MARGINS) $(KEENER_RFC_900_ECO_REPEATERS)
 	cp $(KEENER_RFC_900_ECO)/6_1_fill.sdc $(KEENER_RFC_900_ECO)/6_final.sdc
 	$(KEENER_RFC_900_ECO_ORFS) do-6_report
 	$(KEENER_RFC_900_ECO_ORFS) do-gds

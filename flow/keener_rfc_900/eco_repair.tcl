@@ -1,0 +1,124 @@
+# Routed database repair of the 900 MHz speed grade's top: repeaters on the
+# long wires of the worst setup paths, then the 800 MHz grade's repair
+#
+# In the grade's third build the routed top had -13.8 ps of setup at SS on
+# extracted wires, on scan_in[14] to u_tree_3/scan_in[2]. The port sits on
+# the die's bottom edge and the unit pin 229 um above it, and the path held
+# one repeater on the way: the port drove 106 um of wire and the repeater
+# 122 um, 217 ps from port to pin. The repair stage had no move for it,
+# since the cells on the path were already large and timing repair does not
+# split a routed wire. Here, before that repair, each wire of a setup path
+# with less than ECO_REPEATER_SLACK ps that runs further than
+# ECO_REPEATER_DISTANCE um from its driver to the path's load is split by
+# evenly spaced buffers, each driving only the path's load. The repair stage
+# of the 800 MHz grade (flow/scripts/eco_repair.tcl) then runs unchanged and
+# routes every net again.
+set ::grade_repeater_distance $::env(ECO_REPEATER_DISTANCE)
+set ::grade_repeater_slack $::env(ECO_REPEATER_SLACK)
+set ::grade_repeater_cell $::env(ECO_REPEATER_CELL)
+
+# location of a pin or port in um
+proc grade_pin_location {pin} {
+  set block [ord::get_db_block]
+  set name [get_full_name $pin]
+  if {[string first "/" $name] >= 0} {
+    set iterm [$block findITerm $name]
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    set mterm [$iterm getMTerm]
+    # the pin's own shape, moved with its instance
+    set xy [$iterm getAvgXY]
+    if {[lindex $xy 0]} {
+      return [list [expr {[lindex $xy 1] / 1000.0}] [expr {[lindex $xy 2] / 1000.0}]]
+    }
+    return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+  }
+  set bterm [$block findBTerm $name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+# A point inside a hard macro is moved sideways out of it, to the nearer
+# edge, so that the buffer is legalized beside the macro.
+proc grade_outside_macros {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / 1000.0 - 2.0}]
+    set x1 [expr {[$box xMax] / 1000.0 + 2.0}]
+    set y0 [expr {[$box yMin] / 1000.0}]
+    set y1 [expr {[$box yMax] / 1000.0}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set x [expr {$x - $x0 < $x1 - $x ? $x0 : $x1}]
+    }
+  }
+  return [list $x $y]
+}
+
+proc grade_insert_repeaters {} {
+  set done [dict create]
+  set count 0
+  set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::grade_repeater_slack]
+  puts "eco: [llength $paths] setup paths under $::grade_repeater_slack ps"
+  foreach path $paths {
+    set driver ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set name [get_full_name $pin]
+      set is_port [expr {[string first "/" $name] < 0}]
+      set direction [get_property $pin direction]
+      # a wire runs from a cell output or an input port to a cell input or
+      # an output port
+      set drives [expr {($is_port && $direction eq "input") || (!$is_port && $direction eq "output")}]
+      if {$drives} {
+        set driver $pin
+        continue
+      }
+      if {$driver eq ""} continue
+      set key "[get_full_name $driver] $name"
+      set from $driver
+      set driver ""
+      if {[dict exists $done $key]} continue
+      dict set done $key 1
+      lassign [grade_pin_location $from] x0 y0
+      lassign [grade_pin_location $pin] x1 y1
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$length <= $::grade_repeater_distance} continue
+      set repeaters [expr {int(ceil($length / $::grade_repeater_distance)) - 1}]
+      puts [format "eco: %s to %s, %.1f um: %d repeaters" [get_full_name $from] $name $length $repeaters]
+      # from the load back to the driver, each new buffer drives the last
+      set load $name
+      for {set k $repeaters} {$k >= 1} {incr k -1} {
+        set fraction [expr {double($k) / ($repeaters + 1)}]
+        lassign [grade_outside_macros [expr {$x0 + ($x1 - $x0) * $fraction}] \
+          [expr {$y0 + ($y1 - $y0) * $fraction}]] x y
+        if {[string first "/" $load] >= 0} {
+          set net [get_full_name [get_nets -of_objects [get_pins $load]]]
+        } else {
+          set net [get_full_name [get_nets -of_objects [get_ports $load]]]
+        }
+        incr count
+        set buffer [format "eco_repeater_%d" $count]
+        set inserted [insert_buffer -buffer_cell $::grade_repeater_cell -net $net -load_pins [list $load] \
+          -location [list $x $y] -buffer_name $buffer -net_name "${buffer}_net"]
+        set load "[get_full_name $inserted]/A"
+      }
+    }
+  }
+  puts "eco: $count repeaters inserted"
+}
+
+# The repeaters go in at the start of the repair, once the routing is open
+# for changes (global_route -start_incremental) and the wires are extracted.
+rename repair_design grade_repair_design
+proc repair_design {args} {
+  grade_insert_repeaters
+  rename ::repair_design ""
+  rename ::grade_repair_design ::repair_design
+  return [::repair_design {*}$args]
+}
+# The repair's incremental global route gets the global route stage's
+# wrapper: a full route follows one that ends congested.
+source [file join [file dirname [info script]] pre_global_route.tcl]
+source [file join [file dirname [info script]] .. scripts eco_repair.tcl]
