@@ -96,3 +96,35 @@ rerouted nothing, and that stopped with GRT-0229, an edge usage of 65535 (a
 count below zero). The hook now runs the full route only when the
 incremental route's output holds warning GRT-0115, and the third build
 started again from the clock tree database.
+
+Third build: routed top
+-----------------------
+
+With the corrected hook, global route ended with +22.0 ps of setup at SS
+on its estimates (the repair margin of 100 ps not reached) and hold
+repaired to its 15 ps margin, and the top was routed and finished. The
+repair stage on the routed database read the extracted wires with the
+grade's flow SDC, whose port budgets take the routed tree's mean latency
+(499.3 ps against 466.4 ps in the SDC that the flow wrote at the clock
+tree), and found::
+
+  eco: before repair
+  worst slack max -13.81
+  worst slack min 3.60
+
+on ``scan_in[14]`` to ``u_tree_3/scan_in[2]``. The port lies on the die's
+bottom edge at x = 180.7 um and the unit pin at y = 229 um, and the path
+had one repeater on the way: 78.5 ps from the port over 106 um, 51.5 ps in
+that repeater and 87.4 ps over 122 um into the unit's input buffer, 217 ps
+in all. The stage's setup repair made no move, since every cell on the path
+was already a large buffer and it does not split a routed wire. The stage
+was stopped before its detailed route.
+
+The grade's repair stage (``flow/keener_rfc_900/eco_repair.tcl``) now
+first splits each wire of a setup path under 50 ps that runs more than
+60 um from its driver to the path's load, with evenly spaced
+``BUFx12f_ASAP7_75t_SL`` repeaters that drive only that load, and then runs
+release 1.x's repair unchanged. On the routed database, with placement
+estimates for the new wires, it put 17 repeaters on 11 wires of six paths
+(all scan inputs of the tree units) and the crossing of the worst path went
+from 217 to 175 ps.
