@@ -174,6 +174,10 @@ runs, and each has a bad input that it must fail on. The options that the
 900 MHz grade added have bad inputs of their own, each run by the ``make``
 target named in the first column. A case that needs a build reads release
 1.0's routed databases, which the target named in its last column builds.
+``make ci`` runs the two grade cases that need no build
+(``flat-timing-900-bad-input`` and ``flat-timing-900-crossing-bad-input``),
+with the grade's function checks at both levels and the early sign-off of
+its tree unit after placement (``make ci-900``).
 
 .. list-table::
    :header-rows: 1

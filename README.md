@@ -223,7 +223,10 @@ four-state reset check, the bad inputs of the IR map, flat timing, bump plan
 and M7 band scripts, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels and on release 1.1's patched copy, the tree unit through placement with the placed and
 floorplan checks, and `signoff run --early` on the placed tree unit and the
-synthesized top.
+synthesized top. For the 900 MHz grade (`make ci-900`) it runs the same
+function checks at `tree_unit_900` and `keener_rfc_900` on the grade's
+patched copy, `signoff run --early` of `tree_unit_900` on the placed tree
+unit, and the bad inputs of flat timing that need no build.
 
 `make signoff` builds both levels from the sources to GDS, each with a repair
 stage on its routed database, runs `signoff run` on the tree unit and then on
