@@ -128,3 +128,24 @@ release 1.x's repair unchanged. On the routed database, with placement
 estimates for the new wires, it put 17 repeaters on 11 wires of six paths
 (all scan inputs of the tree units) and the crossing of the worst path went
 from 217 to 175 ps.
+
+The repair stage with the repeaters (``make keener_rfc_900-final
+NUM_CORES=8`` at ``5ebbb2b``) inserted the 17 repeaters, 7 slew buffers in 6
+nets and 19 hold buffers; its setup repair found no violation, and its
+incremental route ended without congestion. After the full detailed route
+it read on extracted wires::
+
+  eco: after repair
+  worst slack max 5.25
+  worst slack min 9.03
+
+The worst setup paths are still the tree units' scan inputs, now fully
+repeated: ``scan_in[7]`` to ``u_tree_1/scan_in[3]`` (+5.2 ps) crosses about
+250 um through six buffers of about 30 ps each, 175 ps from the port to the
+pin, against a budget that launches at the top's mean clock latency
+(499.8 ps) plus 625 ps and captures at the unit's clock pin (164.3 ps plus
+the unit's setup arc of 75.3 ps). Next come ``u_tree_1/scan_in[0]``
+(+8.9 ps) and ``u_tree_3/scan_in[1]`` (+9.9 ps); the first path that is not
+a scan input is ``scan_out[13]`` at +58.7 ps. The frozen port and pin
+places and the locked budget of these ports leave this class a few
+picoseconds of margin at the top.
