@@ -47,8 +47,8 @@ KEENER_RFC_900_SYNTH_INPUTS = $(GRADE_COPY_INPUTS) constraints/keener_rfc_900.sd
 KEENER_RFC_900_FLOORPLAN_INPUTS = flow/keener_rfc/macro_place.tcl flow/keener_rfc_900/macro_place.tcl \
   flow/keener_rfc/post_floorplan.tcl flow/keener_rfc/io_pins.tcl flow/keener_rfc/pdn.tcl \
   flow/keener_rfc/post_pdn.tcl flow/keener_rfc/bump_plan.py $(KEENER_RFC_SOURCES:$(ROOT)/%=%) \
-  flow/scripts/scan_swap.tcl
-KEENER_RFC_900_PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/keener_rfc/post_resize.tcl
+  flow/scripts/scan_swap.tcl flow/keener_rfc_900/frozen_pins.tcl signoff/frozen/keener_rfc_outline.def
+KEENER_RFC_900_PLACE_INPUTS = flow/scripts/scan_stitch.tcl flow/keener_rfc/post_resize.tcl flow/keener_rfc_900/keep_pins.tcl
 KEENER_RFC_900_CTS_INPUTS = flow/keener_rfc/pre_cts.tcl flow/scripts/post_cts.tcl flow/keener_rfc_900/post_cts.tcl
 KEENER_RFC_900_GRT_INPUTS = flow/keener_rfc_900/pre_global_route.tcl
 
@@ -94,9 +94,12 @@ KEENER_RFC_900_ECO = $(KEENER_RFC_900_WORK)/results/asap7/keener_rfc/eco
 KEENER_RFC_900_ECO_ORFS = $(KEENER_RFC_900_ORFS) FLOW_VARIANT=eco
 KEENER_RFC_900_ECO_MARGINS = ECO_HOLD_MARGIN=10 ECO_SLEW_MARGIN=10
 # Repeaters on the long wires of setup paths under 50 ps, one every 60 um at
-# most, before the repair (reason in the grade's repair script)
+# most, and a larger buffer where clock sinks read over 65 ps at SS (the
+# sign-off's limit is 60 ps at TT, where the slews of the third build were
+# 0.87 times those at SS), before the repair (reasons in the grade's repair
+# script)
 KEENER_RFC_900_ECO_REPEATERS = ECO_REPEATER_DISTANCE=60 ECO_REPEATER_SLACK=50 \
-  ECO_REPEATER_CELL=BUFx12f_ASAP7_75t_SL
+  ECO_REPEATER_CELL=BUFx12f_ASAP7_75t_SL ECO_CLOCK_SINK_SLEW=65
 KEENER_RFC_900_ECO_SCRIPT = flow/keener_rfc_900/eco_repair.tcl
 KEENER_RFC_900_ECO_INPUTS = $(KEENER_RFC_900_ECO_SCRIPT) flow/keener_rfc_900/pre_global_route.tcl
 

@@ -19,3 +19,9 @@ export MACRO_PLACEMENT_TCL = $(GRADE_FLOW_DIR)/macro_place.tcl
 # clock tree: each staging SRAM's clock buffer one level above its leaf
 export POST_CTS_TCL = $(GRADE_FLOW_DIR)/post_cts.tcl
 export SRAM_CLOCK_LEVELS_UP ?= 1
+
+# pins: release 1.0's places, from the outline-and-pins DEF of the grade's
+# [frozen] check, in place of the pin placer (reason in the hook)
+export FOOTPRINT_TCL = $(GRADE_FLOW_DIR)/frozen_pins.tcl
+export GRADE_PIN_DEF = $(PROJECT_ROOT)/signoff/frozen/keener_rfc_outline.def
+export PRE_IO_PLACEMENT_TCL = $(GRADE_FLOW_DIR)/keep_pins.tcl

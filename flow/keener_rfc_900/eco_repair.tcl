@@ -1,5 +1,6 @@
-# Routed database repair of the 900 MHz speed grade's top: repeaters on the
-# long wires of the worst setup paths, then the 800 MHz grade's repair
+# Routed database repair of the 900 MHz speed grade's top: larger clock
+# buffers where clock sinks are slow, repeaters on the long wires of the
+# worst setup paths, then the 800 MHz grade's repair
 #
 # In the grade's third build the routed top had -13.8 ps of setup at SS on
 # extracted wires, on scan_in[14] to u_tree_3/scan_in[2]. The port sits on
@@ -109,10 +110,48 @@ proc grade_insert_repeaters {} {
   puts "eco: $count repeaters inserted"
 }
 
+# Clock sinks: the routed top of the third build failed the sign-off's
+# clock slew limit at TT (62.3 ps against 60 ps, 7 register clock pins) on
+# the leaf clkbuf_4_4_0_u_staging_copy.fill_clk, a BUFx8 driving 10
+# registers behind the fill clock gate, whose sinks read 71.4 ps at SS. The
+# flow's tree repair judges the slow corner's Liberty limit only. Here each
+# clock buffer that drives a register or SRAM clock pin whose slew at SS
+# exceeds ECO_CLOCK_SINK_SLEW ps is made one size larger, up to BUFx16f.
+set ::grade_clock_sink_slew $::env(ECO_CLOCK_SINK_SLEW)
+set ::grade_clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+proc grade_upsize_clock_leaves {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] && ![string match sram_clkbuf_* $name]} continue
+    set size [lsearch -exact $::grade_clock_sizes [[$inst getMaster] getName]]
+    if {$size < 0 || $size == [llength $::grade_clock_sizes] - 1} continue
+    set worst 0.0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      # only register and SRAM clock pins: not the next buffer of the tree,
+      # a clock gate or a tree unit, which the limit does not cover
+      set sink [[[$iterm getInst] getMaster] getName]
+      if {![string match DFF* $sink] && ![string match SDF* $sink] && ![string match fakeram* $sink]} continue
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $::grade_clock_sink_slew} continue
+    set larger [lindex $::grade_clock_sizes [expr {$size + 1}]]
+    puts [format "eco: %s drives clock sinks at %.1f ps: %s to %s" $name $worst \
+      [[$inst getMaster] getName] $larger]
+    replace_cell [get_cells $name] [lindex [get_lib_cells $larger] 0]
+    incr count
+  }
+  puts "eco: $count clock buffers made larger"
+}
+
 # The repeaters go in at the start of the repair, once the routing is open
 # for changes (global_route -start_incremental) and the wires are extracted.
 rename repair_design grade_repair_design
 proc repair_design {args} {
+  grade_upsize_clock_leaves
   grade_insert_repeaters
   rename ::repair_design ""
   rename ::grade_repair_design ::repair_design
