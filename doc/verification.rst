@@ -276,6 +276,16 @@ its tree unit after placement (``make ci-900``).
        mirrored in place (``tests/cases/floorplan_top_mirrored_srams.tcl``)
        must pass, and must fail the default orientations on the same two.
        Needs release 1.0's top (``make keener_rfc-eco``).
+   * - ``flow/keener_rfc_900/frozen_pins.tcl`` and ``keep_pins.tcl``
+       (``make pins-900-bad-input``)
+     - Every signal pin of the grade's top is placed and fixed from
+       ``signoff/frozen/keener_rfc_outline.def`` in the floorplan stage, and
+       is still fixed when the place stage would place pins.
+     - ``tests/cases/frozen_pins_bad_input.tcl``: a copy of the DEF without
+       ``scan_in[14]`` must stop ``frozen_pins.tcl`` naming that pin, the
+       full DEF must place all 371, and the same pin made PLACED again must
+       stop ``keep_pins.tcl``. Needs the grade's top through its floorplan
+       (``make keener_rfc_900-floorplan``); ``make signoff-900`` runs it.
    * - ``scripts/write_outline_def.py``
        (``make frozen-outlines-bad-input``)
      - Writes the outline, pins and hard macros of release 1.0's tree unit and

@@ -166,3 +166,19 @@ floorplan-top-900-bad-input:
 	  code=$$?; echo "$$output" | grep -E "^(PASS|FAIL|Floorplan)"; \
 	  test $$code -eq 1 && test $$(echo "$$output" | grep -c "^FAIL:") -eq 2 \
 	  && test $$(echo "$$output" | grep -cE "$(FLOORPLAN_900_LOWER) (MX|R180) \(R0 or MY\)$$") -eq 2
+
+# The grade's pin hooks on the grade top's floorplan: a DEF without one pin
+# must stop frozen_pins.tcl, the full DEF must place every pin, and a pin
+# that is no longer fixed must stop keep_pins.tcl.
+# needs the grade's top through its floorplan (keener_rfc_900-floorplan)
+PINS_900_WORK = build/checks/frozen_pins_bad_input
+pins-900-bad-input:
+	mkdir -p $(PINS_900_WORK)
+	PINS_ODB=$(KEENER_RFC_900_RESULTS)/2_floorplan.odb PINS_DEF=signoff/frozen/keener_rfc_outline.def \
+	  PINS_WORK=$(PINS_900_WORK) $(OPENROAD) -no_init -no_splash -exit -threads 1 \
+	  tests/cases/frozen_pins_bad_input.tcl
+
+# bad inputs that need the grade's build, run by make signoff-900
+BAD_INPUTS_900_BUILD = ir-map-900-bad-input pins-900-bad-input
+.PHONY: pins-900-bad-input bad-inputs-900
+bad-inputs-900: $(BAD_INPUTS_900_BUILD)

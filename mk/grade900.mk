@@ -143,6 +143,7 @@ own-xcheck-900: grade900-source
 own-slvt-900 own-scan-keener_rfc_900 flat-timing-900 ir-map-keener_rfc_900: tree_unit-abstract keener_rfc_900-final
 own-scan-tree_unit_900 ir-map-tree_unit_900: tree_unit-abstract
 own-floorplan-keener_rfc_900: keener_rfc_900-final
+pins-900-bad-input: keener_rfc_900-floorplan
 
 # The top's sign-off runs after the tree unit's, whatever its verdict, since
 # its levels check reads the tree unit's report.
@@ -151,6 +152,7 @@ signoff-900:
 	$(MAKE) --no-print-directory -k signoff-tree_unit_900 keener_rfc_900-final || status=1; \
 	$(MAKE) --no-print-directory -k signoff-keener_rfc_900 || status=1; \
 	$(MAKE) --no-print-directory -k own-checks-900 || status=1; \
+	$(MAKE) --no-print-directory -k bad-inputs-900 || status=1; \
 	exit $$status
 
 # Hand-off
