@@ -149,3 +149,65 @@ the unit's setup arc of 75.3 ps). Next come ``u_tree_1/scan_in[0]``
 a scan input is ``scan_out[13]`` at +58.7 ps. The frozen port and pin
 places and the locked budget of these ports leave this class a few
 picoseconds of margin at the top.
+
+First sign-off of the grade's top (run 900-3)
+---------------------------------------------
+
+``signoff run signoff/keener_rfc_900.toml --record -j 8`` on that build
+(``5ebbb2b``; output in ``build/signoff/keener_rfc_900``, 19:03 to 19:53):
+every check passed except two.
+
+* ``frozen``: 2 of 4 items. The outline and the ports passed; pins (300
+  changes) and pin order (286 changes) failed, for example ``core_clk`` at
+  x = 108.24 um where release 1.0 has it at 127.248 um. Release 1.x's pins
+  were placed by the flow's pin placer from its own cell placement, within
+  the edge regions of ``flow/keener_rfc/io_pins.tcl``; the grade's cells are
+  placed differently, so its pins moved with them. The trials to global
+  route had not compared pins.
+* ``clocks``: 14 of 16 items. The clock slew at TT is 62.3 ps against the
+  limit of 60 ps, in func and shift mode, on 7 of 4052 clock pins: the
+  registers on ``clkbuf_4_4_0_u_staging_copy.fill_clk``, a BUFx8 leaf
+  behind the fill clock gate that drives 10 registers, whose pins read
+  71.4 ps at SS. The flow's tree repair judges only the slow corner's
+  Liberty limit.
+
+The run ended with **SIGNOFF FAIL keener_rfc_900**: 28 passed; failed:
+frozen, clocks; not applicable: antenna, rebuilt, faults, record (with
+``--record`` the run wrote its figures instead of comparing them; they were
+not committed, since the layout fails and will change). Its figures: setup
++26.3 ps at SS in func mode (+395.7 ps in shift), hold +9.0 ps at FF,
+132.26 mW at the workload at 1.111 ns (release 1.1: 118.46 mW, so 11.7%
+more), static drop 1.463% (10.24 mV) against the limit of 1.6%, 0 DRC
+violations, 28,050 placed cells, 3,816.6 um2 of cell area, 229,546 um of
+wire. The sign-off's setup figure is 21 ps above the repair stage's own
+reading on its extraction (+5.25 ps).
+
+Passed among the rest: ``slack`` (42 of 42), ``corners``, ``electrical``,
+``power`` (each tree unit counted with the 27.82 mW of ``tree_unit_900``'s
+run), ``ir``, ``routing``, ``lvs``, ``drc``, ``equiv``, ``gatesim``,
+``mutants``, ``structure``, ``crossings``, ``macros``, ``grid``,
+``levels`` (against ``build/signoff/tree_unit_900/report.json``) and
+``goals``.
+
+Fixes, not yet built through
+----------------------------
+
+* Pins: the grade's floorplan stage places and fixes every signal pin with
+  the layer and rectangle of ``signoff/frozen/keener_rfc_outline.def``
+  (``flow/keener_rfc_900/frozen_pins.tcl``, the flow's FOOTPRINT_TCL), and
+  the place stage's pin hook (``keep_pins.tcl``) checks that they are still
+  fixed, sets them PLACED as in release 1.0, and leaves the pin placer out,
+  which would otherwise stop with PPL-0111 since it counts the fixed pins
+  against its edge regions. A trial in ``build/trials/pins`` through pin
+  placement gave all 371 signal pins the DEF's places (compared with the
+  PINS section written by ``scripts/write_outline_def.py``); it was then
+  carried on through placement and the clock tree to check nothing moves
+  them, and its timing was not read before this record.
+* Clock sinks: the grade's repair stage makes a clock buffer one size
+  larger (BUFx4, BUFx8, BUFx12, BUFx16f) where a register or SRAM clock pin
+  that it drives reads over 65 ps at SS. On run 900-3 the sinks read 0.87
+  times at TT what they read at SS (62.3 / 71.4), so 65 ps at SS is about
+  57 ps at TT. On the routed top, with its extracted wires, this changed the
+  fill clock leaf and two SRAM clock buffers (``sram_clkbuf_0`` and ``_1``,
+  66.4 and 65.9 ps), and the leaf's sinks went to 63.5 ps at SS; setup and
+  hold read +5.40 and +9.13 ps after it, before any other repair.

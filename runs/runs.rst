@@ -258,3 +258,14 @@ tree unit views are estimates.
      - not routed
      - n/a
      - ``keener_rfc_900_1_trials.rst``
+   * - 900-3
+     - 900 MHz grade, third build (``5ebbb2b``): routed, repeater stage;
+       sign-off with ``--record``: SIGNOFF FAIL, ``frozen`` (pins moved by
+       the pin placer) and ``clocks`` (62.3 ps TT clock slew) failing
+     - +26.3
+     - 0
+     - +9.0
+     - 0
+     - 0 in sign-off
+     - 3,816.6
+     - ``keener_rfc_900_1_trials.rst``, ``release_1_2.rst``
