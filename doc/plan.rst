@@ -676,6 +676,37 @@ layer at 11.6% usage. The hook lets an incremental route end congested and
 then routes the whole design again, with no congestion allowed, so that a
 real overflow still stops the stage (``runs/keener_rfc_900_1_trials.rst``).
 
+Three more flow changes of the grade came from its first routed top and its
+first sign-off (run 900-3 in ``runs/keener_rfc_900_1_trials.rst``):
+
+* Pins. Release 1.x's pins were placed by the flow's pin placer from its
+  cell placement, so the grade's different placement moved 300 of them. The
+  grade places and fixes every signal pin from
+  ``signoff/frozen/keener_rfc_outline.def`` in the floorplan stage
+  (``flow/keener_rfc_900/frozen_pins.tcl``) and leaves the pin placer out
+  (``keep_pins.tcl``).
+* Scan input repeaters. The tree units' scan inputs run from pins on the
+  die's bottom edge up to 229 um to a unit pin, with 625 ps outside and the
+  capture at the unit's early clock pin. The repair stage on the routed
+  database (``flow/keener_rfc_900/eco_repair.tcl``) splits each wire of a
+  setup path under 50 ps that runs over 60 um with evenly spaced BUFx12f
+  repeaters before release 1.x's repair, which took the worst of them from
+  -13.8 to +5.25 ps in the stage's reading.
+* Clock sinks at TT. The sign-off limits clock slew to 60 ps at TT, which
+  the flow's tree repair does not judge. The repair stage makes a clock
+  buffer one size larger where a register or SRAM clock pin reads over
+  65 ps at SS (about 57 ps at TT, from the ratio measured in run 900-3).
+
+The setup repair margin stays 100 ps at the clock tree and global route, as
+in the 800 MHz grade: the stage never reaches it at 1.111 ns (+22.0 ps at
+global route in run 900-3), so it makes repair work on every path within
+100 ps of its limit, and the scan inputs, whose cells are already large,
+are left to the repeater stage. After routing the repair stage repairs
+setup to 0 ps and hold to 10 ps. Run 900-3 shows what the top needs: the
+sign-off's setup slack was +26.3 ps where the repair stage read +5.25 ps,
+so the stage's own reading is the binding one, and a few picoseconds of it
+are all that the frozen scan pins leave.
+
 Patches and sources
 ~~~~~~~~~~~~~~~~~~~
 

@@ -202,7 +202,10 @@ Fixes, not yet built through
   placement gave all 371 signal pins the DEF's places (compared with the
   PINS section written by ``scripts/write_outline_def.py``); it was then
   carried on through placement and the clock tree to check nothing moves
-  them, and its timing was not read before this record.
+  them: at its clock tree database all 371 signal pins still had the DEF's
+  layer, rectangle and PLACED status, and the clock tree's repair ended at
+  setup +20.5 ps and hold +14.5 ps on estimates (run 900-3: +27.6 and
+  +14.1 ps).
 * Clock sinks: the grade's repair stage makes a clock buffer one size
   larger (BUFx4, BUFx8, BUFx12, BUFx16f) where a register or SRAM clock pin
   that it drives reads over 65 ps at SS. On run 900-3 the sinks read 0.87

@@ -65,8 +65,8 @@ stays the base: its figures hold on the changed top, where these differ:
 
 Release 1.2 is a 900 MHz speed grade of release 1.1 (`core_clk` at
 1.111 ns at SS) in release 1.x's outline, pins, pin order, unit footprint,
-M7 bands and bump plan. It is not released yet, and no build of it has
-passed sign-off. Its sources build beside releases 1.0 and 1.1, whose
+M7 bands and bump plan. It is not released yet: its tree unit is signed
+off with `--release`, its top is not. Its sources build beside releases 1.0 and 1.1, whose
 sources and recipes are unchanged: the levels `tree_unit_900` and
 `keener_rfc_900` (`signoff/*_900.toml`, with the specification's limits in
 `signoff/*_900.limits.toml`), the grade's constraints
@@ -82,25 +82,46 @@ Closed so far:
   `coverage`, `mutants`) with the locked bench at 1.111 ns: 10,871 cycles a
   foreground tile and 517 a background tile, coverage and surviving mutants
   as in release 1.1; the four-state reset check passes on the grade's copy.
+  CI runs them (`make ci-900`); CI on a clean clone of `dcf4a2a` with an
+  empty HOME passed in 16 min 40 s.
 - `tree_unit_900`, release 1.0's routed tree unit taken as it is under the
-  grade's constraints, gives SIGNOFF PASS (29 checks, `frozen` among them)
-  in its run with `--record` on this machine's working build: setup
-  +102.9 ps at SS, hold +11.8 ps, 27.82 mW at the workload. Its first run
-  had failed only `record`, since `runs/signoff.csv` had no row for the
-  level. This is not a `--release` verdict.
+  grade's constraints, gives **SIGNOFF PASS with `--release`** (30 checks)
+  in a build from an empty folder (`runs/release_1_2.rst`, step 1): setup
+  +102.9 ps at SS, hold +11.8 ps, 27.82 mW at the workload, static drop
+  0.335%. That build's tree unit database is byte for byte release 1.1's.
+- The grade's top was routed (run 900-3, `5ebbb2b`). Its global route
+  stage follows a congested incremental route with a full one, and its
+  repair stage on the routed database puts repeaters on the long wires of
+  the tree units' scan inputs, which had read -13.8 ps
+  (`runs/keener_rfc_900_1_trials.rst`). Its sign-off passed 28 checks,
+  among them `slack` (setup +26.3 ps at SS, hold +9.0 ps at FF), `power`
+  (132.26 mW at 1.111 ns, 11.7% above release 1.1), `ir` (1.463% against
+  1.6%), `drc`, `lvs`, `routing`, `equiv`, `gatesim`, `levels` and `goals`.
 - The own checks read the grade's SDCs, levels and SRAM orientations, and
-  each new case is seen to fail on a bad input.
-- The grade's top reached global route in trials with +20.0 ps of setup at
-  SS, the `word_any` paths at +98.7 ps (`runs/keener_rfc_900_1_trials.rst`).
+  each new case is seen to fail on a bad input, as are the grade's pin
+  hooks (`make pins-900-bad-input`).
 
 Open:
 
-- The grade's top has not been routed. Its first build stopped at global
-  route with GRT-0116 in the incremental route after slew repair; the cause
-  is not known.
-- No `--release` verdict, own-check result on a grade layout, IR map, power
-  figure or hand-off of the grade exists yet.
-- CI does not yet run the grade's function checks or its bad-input cases.
+- **The grade's top is not signed off.** Run 900-3 gave SIGNOFF FAIL on
+  `frozen` (pins and pin order: 300 pins placed elsewhere than release
+  1.0's by the flow's pin placer) and `clocks` (62.3 ps of clock slew at TT
+  against 60 ps on one gated leaf). Both are fixed in the flow (`35a528f`:
+  pins placed and fixed from `signoff/frozen/keener_rfc_outline.def`; a
+  larger clock buffer where clock sinks read over 65 ps at SS) and not yet
+  built through routing: a trial kept all 371 signal pins at release 1.0's
+  places through the clock tree, with setup +20.5 ps and hold +14.5 ps
+  after the tree's repair.
+- Setup margin at the top is thin: the tree units' scan inputs cross the
+  die from frozen pins under a locked 625 ps budget (+5.25 ps in the repair
+  stage's reading, +26.3 ps in sign-off's, run 900-3).
+- No `--release` verdict of the top, no own-check result on a grade top
+  (flat timing, IR maps, scan shift, SLVT share, floorplan), no hand-off,
+  and no complete release build: the first one was stopped during the top's
+  detailed route (`runs/release_1_2.rst`).
+- duplicates: `flow/keener_rfc_900/post_cts.tcl` repeats the repair tail of
+  `flow/scripts/post_cts.tcl` (the 1.x script may not change), and
+  `scripts/clock_crossings.tcl` repeats 7 lines of `scripts/flat_timing.tcl`.
 
 ## Targets and results
 
