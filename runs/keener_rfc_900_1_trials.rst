@@ -214,3 +214,26 @@ Fixes, not yet built through
   fill clock leaf and two SRAM clock buffers (``sram_clkbuf_0`` and ``_1``,
   66.4 and 65.9 ps), and the leaf's sinks went to 63.5 ps at SS; setup and
   hold read +5.40 and +9.13 ps after it, before any other repair.
+
+Own checks on run 900-3
+-----------------------
+
+``make -k -j4 own-checks-900 NUM_CORES=4`` on the same build, with the
+routed top and tree unit held as built (``make -o``), after the sign-off:
+
+* XCHECK PASS on the grade's copy; SLVT SHARE PASS, 18.27% of the chip
+  (limit 35%); SCAN SHIFT PASS at both levels; the floorplan check of the
+  routed top passes with the grade's SRAM orientations.
+* IR maps at 1.25 times the workload of the sign-off runs: tree unit VDD
+  0.561% and VSS 0.256% of 0.7 V against 1.0%; top VDD 0.973% and VSS
+  1.721% against 2.0%. Both pass.
+* Flat timing (``build/checks/flat_timing_900``) fails: func/SS setup
+  -10.23 ps at ``scan_out[13]``, from ``u_tree_3/g_walker[0].u_walker/lane[1]``
+  through the unit's scan output buffer (80.6 ps into the top's wire) and
+  three top buffers, the last of them 108.3 ps into the port. Every other
+  mode and corner passes (func/FF hold +5.69 ps, func/TT setup +79.53 ps,
+  shift/SS setup +395.70 ps), with no slew, capacitance or fanout
+  violation. The repair stage, which times the units by their timing
+  models, read this path at +58.7 ps and gave it no repeaters. Its
+  threshold is now 120 ps, so that the wires of the units' scan outputs are
+  split too; not yet built.

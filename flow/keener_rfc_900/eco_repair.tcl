@@ -9,7 +9,9 @@
 # 122 um, 217 ps from port to pin. The repair stage had no move for it,
 # since the cells on the path were already large and timing repair does not
 # split a routed wire. Here, before that repair, each wire of a setup path
-# with less than ECO_REPEATER_SLACK ps that runs further than
+# with less than ECO_REPEATER_SLACK ps (120 in mk/grade900.mk, since the
+# stage times the tree units by their timing models, which read the units'
+# scan outputs up to 69 ps better than flat timing) that runs further than
 # ECO_REPEATER_DISTANCE um from its driver to the path's load is split by
 # evenly spaced buffers, each driving only the path's load. The repair stage
 # of the 800 MHz grade (flow/scripts/eco_repair.tcl) then runs unchanged and
