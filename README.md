@@ -115,10 +115,16 @@ Open:
 - Setup margin at the top is thin: the tree units' scan inputs cross the
   die from frozen pins under a locked 625 ps budget (+5.25 ps in the repair
   stage's reading, +26.3 ps in sign-off's, run 900-3).
-- No `--release` verdict of the top, no own-check result on a grade top
-  (flat timing, IR maps, scan shift, SLVT share, floorplan), no hand-off,
-  and no complete release build: the first one was stopped during the top's
-  detailed route (`runs/release_1_2.rst`).
+- Flat timing across both levels fails on run 900-3: func/SS setup
+  -10.23 ps at `scan_out[13]`, a tree unit scan output that the repair
+  stage, timing the units by their models, read at +58.7 ps. The repeater
+  stage now takes paths under 120 ps (`f60ed9b`), not yet built. The other
+  own checks pass on run 900-3: four-state reset, SLVT share 18.27%, scan
+  shift at both levels, the floorplan check, and the IR maps at 1.25 times
+  the workload (tree unit 0.561% / 0.256%, top 0.973% / 1.721%).
+- No `--release` verdict of the top, no hand-off, and no complete release
+  build: the first one was stopped during the top's detailed route
+  (`runs/release_1_2.rst`).
 - duplicates: `flow/keener_rfc_900/post_cts.tcl` repeats the repair tail of
   `flow/scripts/post_cts.tcl` (the 1.x script may not change), and
   `scripts/clock_crossings.tcl` repeats 7 lines of `scripts/flat_timing.tcl`.
