@@ -24,3 +24,13 @@ keener_rfc_eco-picture:
 	QT_QPA_PLATFORM=offscreen IMAGE_START_ODB=$(KEENER_RFC_ECO)/6_final.odb \
 	  IMAGE_ODB=$(ECO_RESULTS)/6_final.odb IMAGE_PNG=$(KEENER_RFC_ECO_PICTURE) IMAGE_MARGIN=8 \
 	  $(OPENROAD) -gui -no_splash -exit -threads $(NUM_CORES) flow/scripts/save_eco_image.tcl
+
+# 900 MHz grade: the routed top, drawn as release 1.0's from a finished build
+# folder (it needs build/keener_rfc_900/results/asap7/keener_rfc/eco/6_final.odb)
+KEENER_RFC_900_PICTURE = runs/keener_rfc_900_layout.png
+
+.PHONY: keener_rfc_900-picture
+keener_rfc_900-picture:
+	test -s $(KEENER_RFC_900_ECO)/6_final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(KEENER_RFC_900_ECO)/6_final.odb IMAGE_PNG=$(KEENER_RFC_900_PICTURE) \
+	  $(OPENROAD) -gui -no_splash -exit -threads $(NUM_CORES) flow/scripts/save_image.tcl

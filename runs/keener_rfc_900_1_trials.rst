@@ -237,3 +237,9 @@ routed top and tree unit held as built (``make -o``), after the sign-off:
   models, read this path at +58.7 ps and gave it no repeaters. Its
   threshold is now 120 ps, so that the wires of the units' scan outputs are
   split too; not yet built.
+
+``runs/keener_rfc_900_layout.png`` (``make keener_rfc_900-picture``) draws
+run 900-3's routed top: tree units in blue, the mirrored lower staging SRAMs
+(0 and 2) and the upper ones in yellow, logic cells in green, pins in red.
+Its bottom-edge pins are the pin placer's, not release 1.0's, which is the
+``frozen`` failure above.
