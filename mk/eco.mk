@@ -1,8 +1,9 @@
 # Release 1.1 ECO: RLAST check on the routed 1.0 top
 
 # The frozen design's sources stay as they are. The patches in eco/ are
-# applied to a copy, which the ECO synthesizes and signs off.
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+# applied to a copy, in this order, which the ECO synthesizes and signs off.
+ECO_RTL_PATCHES = eco/rlast_error_rtl.patch eco/register_ack_rtl.patch
+ECO_PATCHES = eco/rlast_error_bench.patch eco/rlast_error_rtl.patch eco/register_ack_rtl.patch
 ECO_COPY = build/eco/source
 ECO_COPY_INPUTS = design.json $(shell $(PYTHON) -c \
   "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files'] + [d['model']]))") \
@@ -30,10 +31,9 @@ ECO_TREE_UNIT_RTL = $(addprefix $(ROOT)/$(ECO_COPY)/rtl/,tree_unit.sv walker%.sv
 ECO_RTL = $(filter-out $(ECO_TREE_UNIT_RTL),$(wildcard $(ROOT)/$(ECO_COPY)/rtl/*.sv))
 ECO_ORFS = $(KEENER_RFC_ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 
-# Only the RTL and its patch restart synthesis, not the bench's patch.
-ECO_RTL_PATCH = eco/rlast_error_rtl.patch
+# Only the RTL and its patches restart synthesis, not the bench's patches.
 $(ECO_STAMPS)/synth: FORCE
-	$(call update_stamp,rtl/*.sv $(ECO_RTL_PATCH) constraints/keener_rfc.sdc flow/keener_rfc/config.mk $(FLOW_SETTINGS))
+	$(call update_stamp,rtl/*.sv $(ECO_RTL_PATCHES) constraints/keener_rfc.sdc flow/keener_rfc/config.mk $(FLOW_SETTINGS))
 
 $(ECO_RESULTS)/1_2_yosys.v: $(ECO_STAMPS)/synth $(KEENER_RFC_TREE_VIEWS) | $(ECO_COPY)/design.json
 	$(ECO_ORFS) clean_synth

@@ -4,8 +4,8 @@
 
 GRADE_PERIOD_NS = 1.111
 
-# The grade's copy of the sources: release 1.1's RLAST patches (eco/), then
-# the grade's own (grade900/), each applied in name order.
+# The grade's copy of the sources: the 800 MHz grade's patches (eco/), then
+# the grade's own (grade900/) in name order.
 GRADE_PATCHES = $(sort $(wildcard grade900/*.patch))
 GRADE_COPY = build/grade900/source
 GRADE_COPY_INPUTS = design.json designs/tree_unit.json $(shell $(PYTHON) -c \
@@ -43,7 +43,9 @@ KEENER_RFC_900_STAMPS = $(KEENER_RFC_900_WORK)/stamps
 # them.
 KEENER_RFC_900_SETTINGS = flow/common.mk flow/keener_rfc/config.mk flow/keener_rfc_900/config.mk \
   flow/scripts/layer_rc.tcl
-KEENER_RFC_900_SYNTH_INPUTS = $(GRADE_COPY_INPUTS) constraints/keener_rfc_900.sdc $(KEENER_RFC_900_SETTINGS)
+# Only the RTL and its patches restart synthesis, not the bench's patches.
+KEENER_RFC_900_SYNTH_INPUTS = design.json rtl/*.sv $(ECO_RTL_PATCHES) $(GRADE_PATCHES) grade900/describe.py \
+  constraints/keener_rfc_900.sdc $(KEENER_RFC_900_SETTINGS)
 KEENER_RFC_900_FLOORPLAN_INPUTS = flow/keener_rfc/macro_place.tcl flow/keener_rfc_900/macro_place.tcl \
   flow/keener_rfc/post_floorplan.tcl flow/keener_rfc/io_pins.tcl flow/keener_rfc/pdn.tcl \
   flow/keener_rfc/post_pdn.tcl flow/keener_rfc/bump_plan.py $(KEENER_RFC_SOURCES:$(ROOT)/%=%) \
@@ -64,7 +66,7 @@ $(KEENER_RFC_900_STAMPS)/grt: FORCE
 	$(call update_stamp,$(KEENER_RFC_900_GRT_INPUTS))
 
 $(KEENER_RFC_900_RESULTS)/1_synth.odb: $(KEENER_RFC_900_STAMPS)/synth $(KEENER_RFC_TREE_VIEWS) \
-    $(GRADE_COPY)/designs/keener_rfc_900.json
+    | $(GRADE_COPY)/designs/keener_rfc_900.json
 	$(KEENER_RFC_900_ORFS) clean_synth
 	$(KEENER_RFC_900_ORFS) synth
 
