@@ -24,7 +24,8 @@ Clocks and resets
      - core reset, asynchronous, active low; also the reset of the fabric port
    * - ``reg_clk``
      - in
-     - register port clock, 100 MHz, asynchronous to ``core_clk``
+     - register port clock, up to 100 MHz, asynchronous to ``core_clk``; it
+       may stop while no access is under way
    * - ``reg_rst_n``
      - in
      - register port reset, asynchronous, active low
@@ -171,9 +172,10 @@ All are synchronous to ``reg_clk``. An access is a four-phase handshake:
    After a read, ``reg_rdata`` is valid in the same cycle.
 3. You lower ``reg_req``.
 4. The block lowers ``reg_ack``. You may raise ``reg_req`` for the next access
-   in the cycle after ``reg_ack`` is seen low.
+   right after the ``reg_clk`` edge at which ``reg_ack`` is seen low.
 
-An access takes about ten ``reg_clk`` cycles. ``reg_rdata`` holds the last
+An access takes at most 12 ``reg_clk`` cycles when no reset meets it.
+``reg_rdata`` holds the last
 read's data until the next read completes, and is 0 after ``reg_rst_n``.
 
 Requests meeting resets
@@ -199,7 +201,13 @@ Requests meeting resets
        still high, and the handshake ends normally when ``reg_req`` falls
    * - ``reg_rst_n`` asserted during an access
      - ``reg_ack`` falls at once and the access is abandoned. If the core had
-       performed it, it stays performed; otherwise it is never performed
+       performed it, it stays performed; otherwise it is never performed. A
+       request still high when the domain leaves reset is then served as a
+       new access (first row)
+
+A core reset that asserts within one ``reg_clk`` cycle before the edge at
+which ``reg_ack`` is first seen high may take either of the two ``core_rst_n``
+rows.
 
 Registers
 ~~~~~~~~~
@@ -219,8 +227,9 @@ Unmapped addresses read as 0 and ignore writes.
      - ``CONTROL``
      - W
      - 0
-     - bit 0 ``START``: start a frame; bit 1 ``LOAD_MODEL``: load the model
-       first. Reads as 0.
+     - bit 0 ``START``: start a frame; bit 1 ``LOAD_MODEL``: with ``START``,
+       load the model first; without ``START`` the write does nothing. Reads
+       as 0.
    * - 1
      - ``STATUS``
      - R
@@ -257,7 +266,8 @@ Unmapped addresses read as 0 and ignore writes.
      - ``TILE_COUNT``
      - R
      - 0
-     - bits 15:0, tiles whose last beat has been sent in this frame
+     - bits 15:0, tiles whose last beat has been sent in this frame, modulo
+       65,536
    * - 8
      - ``ID``
      - R
@@ -294,11 +304,17 @@ Unmapped addresses read as 0 and ignore writes.
 ``LOCKSTEP_ERROR`` guards the lockstep of the units and is never set in normal
 operation.
 
+``AXI_ERROR``, ``RLAST_ERROR``, ``BUSY``, ``DONE`` and ``TILE_COUNT`` read
+their new value from the second ``core_clk`` edge after the edge that transfers
+the beat that changes them: the error or faulty read beat, a tile's last stream
+beat, or the frame's last stream beat. ``MODEL_VALID`` reads its new value from
+the third edge after the last model beat, and after a start with no tiles
+``BUSY`` and ``DONE`` change from the fourth. A read in between returns either
+value.
+
 ``RLAST_ERROR`` is added by the ECO of release 1.1 and reads 0 in release
-1.0. It reads 1 from the
-second ``core_clk`` edge after the edge that transfers the faulty beat, and a
-read of ``STATUS`` in between returns either value. When the last read beat of
-a frame is the faulty one, the bit is set before ``DONE`` rises. A beat with
+1.0. When the last read beat of a frame is the faulty one, the bit is set
+before ``DONE`` rises. A beat with
 an error response and a wrong ``m_axi_rlast`` sets ``AXI_ERROR`` and
 ``RLAST_ERROR`` together. A core reset clears the bit, as it clears the other
 status bits.
@@ -358,7 +374,7 @@ Chains 0 to 15 lie in the tree units, chain ``4k + j`` being chain ``j`` of
 ``u_tree_k``. Chains 16 to 21 hold the top's ``core_clk`` flops and chain 22 its
 ``reg_clk`` flops. Every chain is at most 1,500 flops long. In shift mode
 ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. In
-functional mode ``scan_en`` and ``test_mode`` are 0.
+functional mode ``scan_en`` and ``test_mode`` are 0 and ``scan_in`` is ignored.
 
 900 MHz speed grade
 -------------------

@@ -60,8 +60,9 @@ tile's own pixel ``(x, y)``, with ``x`` and ``y`` from 0 to 31, is window pixel
 ``(x + 16, y + 16)``.
 
 ``FRAME_BASE`` and ``FRAME_STRIDE`` are multiples of 16 bytes, so a window row
-falls into eight aligned 16-byte beats of eight pixels each. The fetcher reads
-every beat that holds at least one pixel inside the frame, and no other. The
+falls into eight aligned 16-byte beats of eight pixels each. For each window,
+the fetcher reads once every beat of the window that holds at least one pixel
+inside the frame, and no other. The
 order of the bursts, and their lengths within the rules of :doc:`interface`,
 are free. A beat
 that is only partly inside the frame (when ``FRAME_WIDTH`` is not a multiple of
@@ -121,7 +122,8 @@ children would lie outside the tree. Node 1,023 is loaded but never read.
 In memory the model is four blocks of 8,192 bytes from ``MODEL_BASE`` (a
 multiple of 16). Node ``n`` of tree ``t`` lies at ``MODEL_BASE + 8192 t + 8 n``,
 little-endian, so one 16-byte beat holds node ``2k`` in its low half and node
-``2k + 1`` in its high half.
+``2k + 1`` in its high half. The frame, up to the last beat that the fetcher
+reads, and the model block must lie below address 2^32.
 
 Classification of a pixel
 -------------------------
@@ -262,6 +264,11 @@ A 1280 x 720 frame with every pixel foreground therefore takes 920 x 10,860 =
 10.0 million cycles, and 60 frames per second need 600 million of the 800
 million cycles in each second.
 
+A tile's cycles are measured between the last beats of consecutive tiles, at a
+read latency of 100 cycles with ``m_axi_arready`` and ``m_axis_tready`` always
+high and no gaps in read data. The testbench's workload and background runs
+measure 10,871 and 517 cycles in both speed grades.
+
 The fetcher keeps up to 16 bursts in flight, so at a read latency of 100 cycles
 a window of 512 beats arrives in little more than 512 cycles. Each staging SRAM
 is released on its own, once the copy has passed it and the issue needs no more
@@ -291,8 +298,8 @@ A reset of the core domain alone (``core_rst_n`` low, ``reg_rst_n`` high):
 
 A reset of the register domain alone (``reg_rst_n`` low, ``core_rst_n`` high)
 drops ``reg_ack`` and abandons any access in progress. A write that the core has
-already acted on stays done, and no access is repeated. Frame processing goes
-on undisturbed.
+already acted on stays done. A request that is still high when the domain
+leaves reset is served as a new access. Frame processing goes on undisturbed.
 
 Architecture
 ------------
