@@ -54,17 +54,19 @@ ci: model-test xcheck ir-map-bad-input flat-timing-bad-input bump-plan-bad-input
 	@echo "ci: every check passed"
 
 # every level to GDS, then the sign-off command and the own scripts; run
-# with make -k so that one failure does not hide the next
+# with make -k so that one failure does not hide the next. SIGNOFF_ARGS =
+# --release makes each level's one sign-off run its release run.
+SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-tree_unit signoff-keener_rfc own-checks
 signoff-tree_unit: tree_unit-abstract
-	signoff run signoff/tree_unit.toml -j $(NUM_CORES)
+	signoff run signoff/tree_unit.toml $(SIGNOFF_ARGS) -j $(NUM_CORES)
 signoff-keener_rfc: tree_unit-abstract keener_rfc-eco
-	signoff run signoff/keener_rfc.toml -j $(NUM_CORES)
+	signoff run signoff/keener_rfc.toml $(SIGNOFF_ARGS) -j $(NUM_CORES)
 
-# release 1.1: the changed top, with the patched copy's design description
+# the 800 MHz grade's changed top, with the patched copy's design description
 .PHONY: signoff-keener_rfc_eco
 signoff-keener_rfc_eco: tree_unit-abstract keener_rfc_eco-final eco-source
-	signoff run signoff/keener_rfc_eco.toml -j $(NUM_CORES)
+	signoff run signoff/keener_rfc_eco.toml $(SIGNOFF_ARGS) -j $(NUM_CORES)
 
 # own checks, each a target of its own so that make -k runs them all
 OWN_CHECKS = own-xcheck own-slvt own-scan-tree_unit own-scan-keener_rfc \

@@ -26,8 +26,20 @@ early-tree_unit_900: ci-tree-place grade900-source
 	signoff run signoff/tree_unit_900.toml --early $(TREE_UNIT_RESULTS)/3_place.odb \
 	  --out $(SIGNOFF_OUT)/tree_unit_900.early
 
+# The grade top's constraints on its synthesized netlist, which takes the
+# interim tree unit views, as the 800 MHz top's early check does. It has a
+# flow variant of its own, so that a working build's synthesis stays.
+KEENER_RFC_900_EARLY = $(KEENER_RFC_900_WORK)/results/asap7/keener_rfc/early
+.PHONY: early-keener_rfc_900
+early-keener_rfc_900: TREE_VIEWS_DIR = $(TREE_UNIT_RESULTS)
+early-keener_rfc_900: ci-tree-views grade900-source
+	$(KEENER_RFC_900_ORFS) FLOW_VARIANT=early clean_synth
+	$(KEENER_RFC_900_ORFS) FLOW_VARIANT=early synth
+	signoff run signoff/keener_rfc_900.toml --early $(KEENER_RFC_900_EARLY)/1_2_yosys.v \
+	  --out $(SIGNOFF_OUT)/keener_rfc_900.early
+
 # what CI runs of the grade: the checks above and the bad inputs that need no build
-CI_900 = function-tree_unit_900 function-keener_rfc_900 early-tree_unit_900 \
+CI_900 = function-tree_unit_900 function-keener_rfc_900 early-tree_unit_900 early-keener_rfc_900 \
   flat-timing-900-bad-input flat-timing-900-crossing-bad-input
 .PHONY: ci-900
 ci-900: $(CI_900)

@@ -261,7 +261,9 @@ floorplan checks, and `signoff run --early` on the placed tree unit and the
 synthesized top. For the 900 MHz grade (`make ci-900`) it runs the same
 function checks at `tree_unit_900` and `keener_rfc_900` on the grade's
 patched copy, `signoff run --early` of `tree_unit_900` on the placed tree
-unit, and the bad inputs of flat timing that need no build.
+unit and of `keener_rfc_900` on the grade top's synthesized netlist (with the
+placed tree unit's interim views, as for `keener_rfc`), and the bad inputs of
+flat timing that need no build.
 
 `make signoff` builds both levels from the sources to GDS, each with a repair
 stage on its routed database, runs `signoff run` on the tree unit and then on
