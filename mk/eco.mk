@@ -1,4 +1,5 @@
-# Release 1.1 ECO: RLAST check on the routed 1.0 top
+# 800 MHz grade's ECO: the RLAST check and the register port's acknowledge
+# on the routed 1.0 top
 
 # The frozen design's sources stay as they are. The patches in eco/ are
 # applied to a copy, in this order, which the ECO synthesizes and signs off.
@@ -47,7 +48,8 @@ eco-synth: $(ECO_RESULTS)/1_2_yosys.v
 # into the routed, signed-off 1.0 top, which is placed and routed again only
 # where the cones join it.
 ECO_STAGE_SCRIPTS = flow/keener_rfc/eco_rlast.tcl flow/keener_rfc/eco_cones.py scripts/slvt_share.py
-ECO_STAGE_REGISTERS = u_tile_fetcher.u_read.beat_last u_control.rlast_error_flag u_control.read_data[5]
+ECO_STAGE_REGISTERS = u_tile_fetcher.u_read.beat_last u_control.rlast_error_flag u_control.read_data[5] \
+  u_reg_port.ack_q port:reg_ack
 ECO_STAGE_SETTINGS = ECO_PREFIX=rlast_eco ECO_HOLD_MARGIN=10
 ECO_LOGS = $(KEENER_RFC_WORK)/logs/asap7/keener_rfc/$(ECO_VARIANT)
 

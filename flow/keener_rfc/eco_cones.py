@@ -19,6 +19,7 @@ BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 INDEXED = re.compile(r"^(.*)\[(\d+)\]$")
 PATTERN_BITS = 4096
+PORT = "port:"
 
 
 class EcoError(Exception):
@@ -175,6 +176,16 @@ class Netlist:
         return sorted(name for name, (cell, _) in self.instances.items()
                       if SEQUENTIAL.match(cell) and not cell.startswith("ICG"))
 
+    def outputs(self):
+        """Output port bits, named as the comparison's points name them."""
+        return sorted(PORT + name for name, direction in self.ports.items() if direction == "output")
+
+    def point_net(self, endpoint, pin):
+        """The net at a register's input pin or at an output port."""
+        if endpoint.startswith(PORT):
+            return self.find(endpoint[len(PORT):])
+        return self.inputs(endpoint)[pin]
+
 
 def pin_bits(pin, info, width, where):
     """Name each bit of a connection, msb first, as the LEF names the pins."""
@@ -253,11 +264,13 @@ def simulate(netlist, functions, values):
     for register in netlist.registers():
         for pin, net in sorted(netlist.inputs(register).items()):
             result[(register, pin)] = value(net)
+    for port in netlist.outputs():
+        result[(port, "")] = value(netlist.point_net(port, ""))
     return result
 
 
 def write_blif(netlist, functions, points, inputs, path):
-    """Write the combinational logic in front of the given register pins as BLIF."""
+    """Write the combinational logic in front of the given register pins and output ports as BLIF."""
     lines = [".model cones", ".inputs " + " ".join(f"i{index}" for index in range(len(inputs))),
              ".outputs " + " ".join(f"o{index}" for index in range(len(points)))]
     index_of = {key: index for index, key in enumerate(inputs)}
@@ -298,7 +311,7 @@ def write_blif(netlist, functions, points, inputs, path):
             stack.extend(inputs_of[a] for a in arguments)
 
     for index, (register, pin) in enumerate(points):
-        net = netlist.inputs(register)[pin]
+        net = netlist.point_net(register, pin)
         emit(net)
         lines.append(f".names {net_name(net)} o{index}\n1 1")
     lines.append(".end")
@@ -307,7 +320,7 @@ def write_blif(netlist, functions, points, inputs, path):
 
 
 def compare(reference, netlist, functions, work):
-    """Registers whose next state, clock or other input differs from the reference netlist."""
+    """Registers and output ports whose next state, clock, other input or value differs from the reference netlist."""
     values = {}
     random.seed(1)
     before = simulate(reference, functions, values)
@@ -340,10 +353,16 @@ def compare(reference, netlist, functions, work):
 # Cone extraction
 
 def registers_named(netlist, names):
-    """Map each name (an instance name, or one without Yosys's $ suffix) to its register."""
+    """Map each name (an instance name, or one without Yosys's $ suffix) to its register, and port:NAME to itself."""
     found = {}
     registers = netlist.registers()
+    outputs = set(netlist.outputs())
     for name in names:
+        if name.startswith(PORT):
+            if name not in outputs:
+                raise EcoError(f"{name}: no such output port in {netlist.path}")
+            found[name] = name
+            continue
         matches = [register for register in registers if register == name or register.startswith(name + "$")]
         if len(matches) != 1:
             raise EcoError(f"register {name}: {len(matches)} matches in {netlist.path}")
@@ -352,12 +371,12 @@ def registers_named(netlist, names):
 
 
 def extract(netlist, registers):
-    """Cells and boundaries of the fan-in cones of the registers' D pins."""
+    """Cells and boundaries of the fan-in cones of the registers' D pins and of the output ports."""
     cells = []
     boundaries = {}
     seen = set()
     for register in registers:
-        stack = [netlist.inputs(register)["D"]]
+        stack = [netlist.point_net(register, "D")]
         while stack:
             net = stack.pop()
             if net in seen:
@@ -403,12 +422,29 @@ def db_name(name):
 
 
 def write_tcl(netlist, found, cells, boundaries, existing, prefix, path):
-    new_registers = [register for register in found.values() if register not in existing]
+    ports = [point for point in found.values() if point.startswith(PORT)]
+    new_registers = [register for register in found.values() if register not in existing and register not in ports]
     cell_names = {cell: f"{prefix}_{index}" for index, cell in enumerate(cells, 1)}
     net_names = {}
 
+    # An output port's cone takes over the net that the start's logic drives
+    # into the port, so its root must be a cone gate that nothing else reads.
+    port_roots = {}
+    cone = set(cells)
+    for port in ports:
+        root = netlist.point_net(port, "")
+        source = source_of(netlist, root)
+        if source[0] != "gate":
+            raise EcoError(f"{port} is driven by no gate in {netlist.path}")
+        readers = [name for name, _ in netlist.loads.get(root, []) if name not in cone]
+        if readers:
+            raise EcoError(f"{port}: its driver's net also feeds {' '.join(readers)}")
+        port_roots[root] = port[len(PORT):]
+
     def net_word(net):
         """How the database finds a net of the cone."""
+        if net in port_roots:
+            return f"driver {tcl_word(port_roots[net])}"
         if net in boundaries:
             source = boundaries[net]
             if source[0] == "port":
@@ -426,6 +462,8 @@ def write_tcl(netlist, found, cells, boundaries, existing, prefix, path):
 
     lines = ["# Generated by eco_cones.py", f"# netlist {netlist.path}", "", "set eco_registers {"]
     for name, register in found.items():
+        if register in ports:
+            continue
         cell = netlist.instances[register][0]
         clock, gates = clock_of(netlist, register)
         state = "new" if register in new_registers else "existing"
@@ -440,6 +478,8 @@ def write_tcl(netlist, found, cells, boundaries, existing, prefix, path):
         for pin, net in sorted(netlist.instances[cell][1].items()):
             lines.append(f"  {{{cell_names[cell]} {pin} {net_word(net)}}}")
     for register in found.values():
+        if register in ports:
+            continue
         lines.append(f"  {{{tcl_word(db_name(register))} D {net_word(netlist.inputs(register)['D'])}}}")
         if register in new_registers:
             output = netlist.instances[register][1]["QN"]
@@ -465,7 +505,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesis of the changed RTL")
     parser.add_argument("--reference", required=True, help="synthesis of the frozen RTL")
     parser.add_argument("--start", required=True, help="register names of the start database, one a line")
-    parser.add_argument("--registers", nargs="+", required=True, help="registers whose cones are copied")
+    parser.add_argument("--registers", nargs="+", required=True,
+                        help="registers, and output ports as port:NAME, whose cones are copied")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--prefix", default="eco")
@@ -489,9 +530,9 @@ def main():
         work = os.path.join(os.path.dirname(os.path.abspath(arguments.out)), "eco_cones")
         os.makedirs(work, exist_ok=True)
         added, removed, changed, proved = compare(reference, netlist, functions, work)
-        print(f"eco_cones: {proved} register inputs proved unchanged by ABC cec", flush=True)
+        print(f"eco_cones: {proved} register inputs and output ports proved unchanged by ABC cec", flush=True)
         for label, names in (("added", added), ("removed", removed), ("changed", changed)):
-            print(f"eco_cones: {label} registers: {len(names)}{' ' if names else ''}{' '.join(names)}", flush=True)
+            print(f"eco_cones: {label} registers and ports: {len(names)}{' ' if names else ''}{' '.join(names)}", flush=True)
         if removed:
             raise EcoError(f"registers {' '.join(removed)} are gone from the new netlist; the ECO only adds and changes")
 
@@ -508,6 +549,9 @@ def main():
         # Extract the cones and map their boundaries
         existing = read_existing(arguments.start)
         for register in found.values():
+            if register.startswith(PORT):
+                print(f"eco_cones: output {register[len(PORT):]}", flush=True)
+                continue
             state = "existing" if register in existing else "new"
             if state == "new" and register not in added:
                 raise EcoError(f"{register} is in the 1.0 synthesis but not in the start database")

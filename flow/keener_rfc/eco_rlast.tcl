@@ -1,4 +1,4 @@
-# RLAST check ECO on the routed top
+# Function ECO on the routed 1.0 top
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -173,8 +173,51 @@ proc eco_boundary_net {kind args} {
     port {
       return [eco_port_net [lindex $args 0]]
     }
+    driver {
+      return [eco_port_driver_net [lindex $args 0]]
+    }
   }
   eco_error "unknown boundary kind $kind"
+}
+
+# Take over the net that the start's logic drives into an output port, behind
+# the port's buffers. The old driver moves to a net of its own with no load,
+# so that the sweep removes it and whatever only it reads.
+proc eco_port_driver_net {name} {
+  if {[dict exists $::port_drivers $name]} {
+    return [dict get $::port_drivers $name]
+  }
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} { eco_error "output port $name is not in the start database" }
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { eco_error "output port $name has no driver" }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  if {[regexp {^(SDF|DFF|ICG|BUF|HB)} [[$inst getMaster] getName]]} {
+    eco_error "output port $name is driven by [$inst getName] ([[$inst getMaster] getName]), not by logic"
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads + [llength [$net getBTerms]] != 1} {
+    eco_error "the net [$net getName] that [$inst getName] drives into $name has other loads"
+  }
+  $driver disconnect
+  set unused [odb::dbNet_create $block "$::prefix\_unused_[dict size $::port_drivers]"]
+  $driver connect $unused
+  lappend ::old_d_nets $unused
+  dict set ::port_drivers $name $net
+  puts "eco: output $name takes over [$net getName] from [$inst getName]"
+  return $net
 }
 
 # Take an input port's buffer output where the flow buffered the port. An
@@ -210,6 +253,7 @@ proc eco_port_net {name} {
 }
 
 set port_buffers {}
+set port_drivers {}
 set old_d_nets {}
 set boundaries 0
 foreach connection $eco_connections {
