@@ -4,7 +4,8 @@
 # The frozen design's sources stay as they are. The patches in eco/ are
 # applied to a copy, in this order, which the ECO synthesizes and signs off.
 ECO_RTL_PATCHES = eco/rlast_error_rtl.patch eco/register_ack_rtl.patch
-ECO_PATCHES = eco/rlast_error_bench.patch eco/rlast_error_rtl.patch eco/register_ack_rtl.patch
+ECO_PATCHES = eco/rlast_error_bench.patch eco/rlast_error_rtl.patch \
+  eco/register_ack_rtl.patch eco/register_ack_bench.patch
 ECO_COPY = build/eco/source
 ECO_COPY_INPUTS = design.json $(shell $(PYTHON) -c \
   "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files'] + [d['model']]))") \
