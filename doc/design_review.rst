@@ -6,8 +6,9 @@ working concrete cases through it: area and pin counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. A second reading of the plan later added R12 to R14,
 the plan of release 1.1 (the RLAST check, made as an ECO on the routed
-release 1.0 top) added R15 to R19, and the plan of the 900 MHz speed grade
-(release 1.2) added R20 to R24.
+release 1.0 top) added R15 to R19, the plan of the 900 MHz speed grade
+(release 1.2) added R20 to R24, and a fault of the register port found after
+release 1.2 added R25.
 Each finding below was fixed in the plan, and the last column names the test
 or run that covers it. Bench runs are named by their plusargs (see the
 testbench in ``tb/``).
@@ -270,6 +271,23 @@ testbench in ``tb/``).
      - ``frozen`` in the sign-off of ``tree_unit_900`` (4 of 4 items) and a
        trial of the top's DEF against release 1.1's top (4 of 4);
        ``frozen-outlines-bad-input``.
+   * - R25
+     - In releases 1.1 and 1.2, ``reg_ack`` is gated by the ``reg_clk`` view
+       of the core reset, which asserts at once. A core reset between the
+       edge at which the port takes the core's acknowledge and the next edge
+       makes ``reg_ack`` a pulse that no edge samples. After the reset
+       ``reg_ack`` rises for an access that the reset has undone: a write of
+       ``FRAME_WIDTH`` reads 0, a read returns the value from before the
+       reset, and ``reg_rdata`` changes while ``reg_ack`` is low.
+     - high
+     - ``reg_ack`` is driven by its flop and the register reset view alone.
+       In ``ACKED``, while ``reg_req`` is high, the flop follows the core
+       reset view at each ``reg_clk`` edge. The interface states the
+       one-cycle window in which either outcome may occur. The RTL patch
+       ``eco/register_ack_rtl.patch`` is in both grades' copies.
+     - ``+test=core_reset`` with ``eco/register_ack_bench.patch``: without
+       the RTL patch the run fails with 45 errors; with it every run passes
+       at both grades' periods.
 
 Cases of the RLAST check (release 1.1)
 --------------------------------------

@@ -19,13 +19,13 @@ Views
 -----
 
 ``make handoff`` writes the views of both levels of release 1.0 into
-``build/handoff/`` (``make handoff-1.0``), and then those of release 1.1's
-changed top into ``build/handoff/release_1_1/`` (``make handoff-eco``). It
+``build/handoff/`` (``make handoff-1.0``), and then those of release 1.3's
+800 MHz top into ``build/handoff/release_1_3/`` (``make handoff-eco``). It
 builds whatever is missing first, starts from an empty folder, and fails when
 any of the files below is missing or empty, or when one of the checks
 described below fails.
 
-The release 1.1 folder holds the top's files of the table below under the
+The release 1.3 folder holds the top's files of the table below under the
 same names (GDS, abstract with the M7 bands open, netlist, parasitics, the
 three timing models, both mode SDCs, the M7 band table and the bumps), written
 the same way from the changed top's final database. The tree unit's views,
@@ -626,6 +626,13 @@ grade, you replace the top's views and both levels'
 SDCs with those of ``build/handoff_900/`` and close the chip at 1.111 ns on
 ``core_clk``. Each port budget in nanoseconds is unchanged, so the logic
 outside the block gets the same time as at 800 MHz and the block keeps less.
+
+Release 1.3 mends the register port's acknowledge in both grades, as the
+interface's rows on requests meeting resets state it. Its 800 MHz top is
+release 1.0's routed top with one ECO that makes both the RLAST check of
+release 1.1 and the mend, and its 900 MHz top is a new run of the grade from
+the mended copy. Pins, outline, M7 bands and bumps are unchanged, so each
+replaces the views of release 1.1 or 1.2 as they are.
 
 What was not checked
 --------------------

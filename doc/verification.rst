@@ -53,7 +53,9 @@ transfers, in order.
        rises with no request and a ``reg_rdata`` that a write changes.
    * - ``keener_rfc_tb``
      - Clocks, resets, the tests, and the checks of the handshake outputs in
-       each reset. At the end of every frame it checks ``STATUS`` and
+       each reset. From release 1.3 its check that ``reg_ack`` never rises in
+       a core reset passes a rise at an edge before the reset fell, as the
+       interface's window allows. At the end of every frame it checks ``STATUS`` and
        ``TILE_COUNT``, and it waits 200 cycles after the last test to see that
        no beat is left.
 
@@ -128,8 +130,15 @@ timing and are covered by sign-off and the floorplan scripts, not by the bench.
        11 cycles from a pixel beat of an all-foreground tile, so that one lands
        in each phase of a pixel's merge. The first beats of each following
        frame show a merge left running. An access in the first cycle after a
-       reset and a whole frame close the run.
-     - R7, R8
+       reset and a whole frame follow. From release 1.3 (the bench patch
+       ``eco/register_ack_bench.patch``) a write and a read of
+       ``FRAME_WIDTH`` close the run, each under a core reset that falls 1.9
+       to 1.1 and 0.9 to 0.1 ``reg_clk`` periods before the edge at which
+       ``reg_ack`` is seen in an undisturbed access. Each outcome is judged
+       by the interface's one-cycle window, and monitors fail a change of
+       ``reg_rdata`` while ``reg_ack`` is low and a ``reg_ack`` pulse that no
+       ``reg_clk`` edge samples.
+     - R7, R8; R25 (release 1.3)
    * - ``+test=reg_reset``
      - A register reset before ``reg_ack`` of a write and one while ``reg_ack``
        is high, in mid frame. The frame finishes undisturbed.

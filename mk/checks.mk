@@ -17,7 +17,7 @@ function-keener_rfc:
 function-tree_unit:
 	signoff run signoff/tree_unit.toml --only $(SIGNOFF_FUNCTION) -j $(NUM_CORES) \
 	  --out $(SIGNOFF_OUT)/tree_unit
-# release 1.1: the patched copy's function
+# the 800 MHz grade's patched copy's function
 .PHONY: function-keener_rfc_eco
 function-keener_rfc_eco: eco-source
 	signoff run signoff/keener_rfc_eco.toml --only $(SIGNOFF_FUNCTION) -j $(NUM_CORES) \
@@ -74,7 +74,7 @@ OWN_CHECKS = own-xcheck own-slvt own-scan-tree_unit own-scan-keener_rfc \
 .PHONY: own-checks $(OWN_CHECKS)
 own-checks: $(OWN_CHECKS)
 
-# the same own checks on the changed top of release 1.1
+# the same own checks on the 800 MHz grade's changed top
 OWN_CHECKS_ECO = own-xcheck-eco own-slvt-eco own-scan-keener_rfc_eco \
   own-floorplan-keener_rfc_eco flat-timing-eco ir-map-keener_rfc_eco
 .PHONY: own-checks-eco $(OWN_CHECKS_ECO)
@@ -171,8 +171,8 @@ ir-map-bad-input:
 
 # The top's sign-off runs after the tree unit's, whatever its verdict, since
 # its levels check reads the tree unit's report, and the own checks run after
-# both, since the IR maps take the workload's power from them. Release 1.1's
-# ECO starts from the routed 1.0 top of the same build and runs beside the
+# both, since the IR maps take the workload's power from them. The 800 MHz
+# grade's ECO starts from the routed 1.0 top of the same build and runs beside the
 # top's sign-off; its own sign-off runs beside the 1.0 own checks, and its own
 # checks come last, since its IR map takes the power of its sign-off run.
 signoff:

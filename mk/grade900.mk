@@ -1,6 +1,6 @@
-# 900 MHz speed grade: release 1.1's function with the core clock at 1.111 ns,
-# in release 1.1's outline. It builds beside releases 1.0 and 1.1, whose
-# sources and results stay as they are.
+# 900 MHz speed grade: the 800 MHz grade's function with the core clock at
+# 1.111 ns, in release 1.x's outline. It builds beside the 800 MHz grade,
+# whose sources and results stay as they are.
 
 GRADE_PERIOD_NS = 1.111
 
@@ -220,4 +220,4 @@ handoff-900: tree_unit-abstract keener_rfc_900-final
 	cmp signoff/frozen/keener_rfc_m7_bands.csv $(HANDOFF_900)/keener_rfc_m7_bands.csv
 	@cd $(HANDOFF_900) && for file in $(HANDOFF_900_FILES); do \
 	  test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
-	@echo "handoff: $(words $(HANDOFF_900_FILES)) files of release 1.2 in $(HANDOFF_900)"
+	@echo "handoff: $(words $(HANDOFF_900_FILES)) files of release 1.3 in $(HANDOFF_900)"

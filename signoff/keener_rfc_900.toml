@@ -2,7 +2,7 @@ include = ["signoff/keener_rfc_900.limits.toml", "signoff/keener_rfc.sources.tom
 design = "build/grade900/source/designs/keener_rfc_900.json"
 patience = 3
 
-# The 900 MHz speed grade's top: release 1.1's function, built from its
+# The 900 MHz speed grade's top: the 800 MHz grade's function, built from its
 # patched copy with the grade's own patches, in release 1.0's outline
 [files]
 synth = "build/keener_rfc_900/results/asap7/keener_rfc/base/1_2_yosys.v"
