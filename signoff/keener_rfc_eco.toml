@@ -3,7 +3,8 @@ name = "keener_rfc_eco"
 design = "build/eco/source/design.json"
 patience = 3
 
-# release 1.1: the top after the RLAST ECO on the routed 1.0 top
+# the 800 MHz grade's top: the routed 1.0 top after the ECO of the RLAST
+# check and the register port's acknowledge
 [files]
 synth = "build/keener_rfc/results/asap7/keener_rfc/rlast/1_2_yosys.v"
 odb = "build/keener_rfc/results/asap7/keener_rfc/rlast/6_final.odb"
@@ -12,16 +13,19 @@ gds = "build/keener_rfc/results/asap7/keener_rfc/rlast/6_final.gds"
 [frozen]
 start = "build/keener_rfc/results/asap7/keener_rfc/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# placement: the five cells of the 1.0 top that drove only the old read
-# data bit 5 of the register port and no longer drive anything after the
-# change (the ECO stage sweeps them); clock tree: the two registers that the
-# change adds (the RLAST pin register and the sticky status flag), new sinks
-# of core_clk
+# placement: the cells of the 1.0 top that no longer drive anything after
+# the change, which the ECO stage sweeps: five that drove the old read data
+# bit 5 of the register port, the AND gate that gated reg_ack with the core
+# reset, and five of ack_q's old next-state logic; clock tree: the two
+# registers that the change adds (the RLAST pin register and the sticky
+# status flag), new sinks of core_clk
 except = ["_28942_", "_28943_", "_28944_", "_28945_", "_28946_",
+  "_25110_", "_24918_", "_24919_", "_24920_", "_24921_", "_24922_",
   "u_tile_fetcher.u_read.beat_last$_DFF_P_", "u_control.rlast_error_flag$_SDFFE_PP0P_"]
-reason = "release 1.1 changes the fan-in of three core_clk registers on the routed 1.0 top and nothing else; the cells that the change removes and the registers it adds are listed under except"
+reason = "the change alters the fan-in of three core_clk registers, of one reg_clk register (ack_q) and of the reg_ack port on the routed 1.0 top, and nothing else; the cells that it removes and the registers it adds are listed under except"
 
-# the ECO's own targets: a local change, with no start cell moved
+# the ECO's own targets: a local change, with no start cell moved; the RLAST
+# check leaves five start cells with no load and the acknowledge mend six
 [[goal]]
 figure = "cells_added"
 max = 300
@@ -32,7 +36,7 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 10
+max = 12
 
 # staging SRAMs, and the tree units' own
 [[macro]]
