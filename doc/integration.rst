@@ -387,7 +387,7 @@ PASS).
      - 78
      - no
 
-In release 1.1 the ECO adds two scan flops to chain 18 (``core_clk``): the
+In releases 1.1 and 1.3 the ECO adds two scan flops to chain 18 (``core_clk``): the
 RLAST pin register ``u_tile_fetcher.u_read.beat_last`` ahead of
 ``u_control.frame_height[6]`` and the status flag
 ``u_control.rlast_error_flag`` ahead of ``u_tile_fetcher.model_address[5]``,

@@ -248,6 +248,18 @@ tree unit views are estimates.
      - 0 router, 0 in sign-off
      - 3,840.2
      - ``keener_rfc_12_rlast_eco.rst``, ``release_1_1.rst``
+   * - 14
+     - release 1.3 at 800 MHz: the ECO stage of ``f2f5c39`` (RLAST check and
+       register port mend) on the release build's 1.0 top; 237 cells added,
+       11 removed, 519 nets rerouted; sign-off with ``--release``: SIGNOFF
+       PASS, 31 checks
+     - +50.2 (flat +50.21)
+     - 0
+     - +5.9 (flat +4.28)
+     - n/a
+     - 0 router, 0 in sign-off
+     - 3,840.6
+     - ``release_1_3.rst``
    * - 900-1
      - 900 MHz grade, trials to global route and first build
        (stopped at global route, GRT-0116)
@@ -292,3 +304,14 @@ tree unit views are estimates.
      - 0 in sign-off
      - 3,818.95
      - ``keener_rfc_900_1_trials.rst``, ``release_1_2.rst``
+   * - 900-6
+     - release 1.3 at 900 MHz: new run of the grade from the mended copy
+       (``8a8b539``), release 1.2's flow and repair stage; sign-off with
+       ``--release``: SIGNOFF PASS, 31 checks; flat timing PASS
+     - +48.4 (flat +27.51)
+     - 0
+     - +7.10 (flat +4.14)
+     - 0
+     - 0 in sign-off
+     - 3,774.3
+     - ``release_1_3.rst``

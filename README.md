@@ -41,7 +41,7 @@ signoff/tree_unit.toml --release` gives SIGNOFF PASS tree_unit (29 checks),
 `signoff/keener_rfc.toml` SIGNOFF PASS keener_rfc (30) and
 `signoff/keener_rfc_eco.toml` SIGNOFF PASS keener_rfc_eco (31, `frozen`
 and `equiv` among them), and every own check passes on the changed top.
-`make handoff` writes its views into `build/handoff/release_1_1/`. The
+`make handoff` at that commit writes its views into `build/handoff/release_1_1/`. The
 build was stopped and started again once at a step boundary, and its ECO
 stage was run again after a fix (top run 12 failed sign-off, top run 13
 passed), so it did not pass in one go; see the open items. Release 1.0 below
@@ -58,8 +58,6 @@ stays the base: its figures hold on the changed top, where these differ:
 | Power at the workload | 118.45 mW | 118.46 mW | sign-off |
 | Static IR drop, workload (worst rail) and 1.25 times | 1.313%; 0.873% VDD, 1.544% VSS | 1.313%; 0.873% VDD, 1.544% VSS | sign-off, `scripts/ir_map.py` |
 | Scan | 23 chains, chain 18 of 661 flops | 23 chains, chain 18 of 663 flops | `scripts/scan_shift.py` |
-
-![Release 1.1's ECO: the 225 cells that it added to the routed top (red), over the unchanged cells, SRAMs (yellow) and a tree unit's edge (blue), drawn by flow/scripts/save_eco_image.tcl](runs/keener_rfc_eco_layout.png)
 
 ## Release 1.2 (900 MHz speed grade)
 
@@ -132,7 +130,66 @@ Open in release 1.2:
   `flow/scripts/post_cts.tcl` (the 1.x script may not change), and
   `scripts/clock_crossings.tcl` repeats 7 lines of `scripts/flat_timing.tcl`.
 
-![Routed top of release 1.2 (run 900-5 and the release build, commit 55594b1): the tree units (blue), the staging SRAMs (yellow, the lower ones mirrored), logic cells (green) and release 1.0's pins (red), drawn by flow/scripts/save_image.tcl](runs/keener_rfc_900_layout.png)
+![Routed 900 MHz top of release 1.3 (run 900-6 on its release build), laid out as release 1.2's: the tree units (blue), the staging SRAMs (yellow, the lower ones mirrored), logic cells (green) and release 1.0's pins (red), drawn by flow/scripts/save_image.tcl](runs/keener_rfc_900_layout.png)
+
+## Release 1.3 (register port mend)
+
+Release 1.3 is commit `2c09543`. It mends a fault of the register port in
+both speed grades: a core
+reset in the `reg_clk` cycle after the port took the core's acknowledge
+turned `reg_ack` into a pulse that no edge sampled, and the access was then
+acknowledged although the reset had undone it (design review row R25).
+Releases 1.1 and 1.2 have the fault, and so does release 1.0, whose frozen
+sources stay as they are. Release 1.3 carries the mend:
+
+- `eco/register_ack_rtl.patch` drives `reg_ack` from its flop and the
+  register reset alone, and lets the flop follow the core reset at each
+  `reg_clk` edge while the request is high. It is applied after release
+  1.1's RLAST patches in both grades' copies.
+- `eco/register_ack_bench.patch` adds its test to `+test=core_reset`: a
+  write and a read under core resets from 1.9 to 0.1 `reg_clk` periods
+  before `reg_ack` is seen. Without the RTL patch the run fails with 45
+  errors.
+- 800 MHz: release 1.1's ECO stage on the routed 1.0 top now also copies the
+  cones of `u_reg_port.ack_q` and of the `reg_ack` port (level
+  `keener_rfc_eco`, 237 cells added, 11 removed, none moved). Its views go
+  to `build/handoff/release_1_3/`.
+- 900 MHz: the grade's top is a new run from its mended copy, with release
+  1.2's flow (level `keener_rfc_900`, views in `build/handoff_900/`).
+
+Every ECO script and patch is in the build; none was left out by the new
+layouts. The release build and the runs are recorded in
+`runs/release_1_3.rst` (top run 14 and run 900-6). It is a clone with an
+empty build folder. Its tree unit and release 1.0 top were started at
+`9ba3dfe`, whose sources for those stages are unchanged, and the clone then
+moved to `8a8b539` for the grade top and to `2c09543` for the ECO's sign-off.
+The sign-off command's `--release` runs on it give:
+
+- `signoff/tree_unit.toml`: **SIGNOFF PASS tree_unit** (29 checks), and
+  `signoff/keener_rfc.toml`: **SIGNOFF PASS keener_rfc** (30), release 1.0's
+  levels on this build;
+- `signoff/keener_rfc_eco.toml`: **SIGNOFF PASS keener_rfc_eco** (31,
+  `frozen`, `equiv`, `goals` and `record` among them);
+- `signoff/tree_unit_900.toml`: **SIGNOFF PASS tree_unit_900** (30), and
+  `signoff/keener_rfc_900.toml`: **SIGNOFF PASS keener_rfc_900** (31,
+  `record` among them).
+
+Every own check of both grades passes on it, and `make handoff-900` writes
+its 22 views with band and bump tables equal to release 1.x's.
+
+| Figure | 1.1 (800 MHz) | 1.3, 800 MHz | 1.2 (900 MHz) | 1.3, 900 MHz | Source |
+| --- | --- | --- | --- | --- | --- |
+| Setup slack, SS | +50.2 ps; flat +50.20 ps | +50.2 ps; flat +50.21 ps | +58.2 ps; flat +20.80 ps | +48.4 ps; flat +27.51 ps | sign-off, `scripts/flat_timing.py` |
+| Hold slack, FF | +5.9 ps; flat +4.26 ps | +5.9 ps; flat +4.28 ps | +9.8 ps; flat +7.00 ps | +7.1 ps; flat +4.14 ps | sign-off, `scripts/flat_timing.py` |
+| Clock slew, TT | 26.3 ps | 26.4 ps | 45.9 ps | 34.3 ps | sign-off `clocks` |
+| Power at the workload | 118.46 mW | 118.46 mW | 132.17 mW | 132.02 mW | sign-off `power` |
+| Static drop at the workload, VDD / VSS | 0.763% / 1.313% | 0.763% / 1.313% | 0.850% / 1.463% | 0.850% / 1.463% | sign-off `ir` |
+| Top cells synthesized | 23,336 | 23,136 | 22,839 | 22,610 | sign-off `size` |
+| Top cell area | 3,840.17 um2 | 3,840.61 um2 | 3,818.95 um2 | 3,774.31 um2 | sign-off `placement` |
+| SLVT share | 17.90% | 17.91% | 18.32% | 17.92% | `scripts/slvt_share.py` |
+| Cycles, foreground / background tile | 10,871 / 517 | 10,871 / 517 | 10,871 / 517 | 10,871 / 517 | sign-off `bench` |
+
+![Release 1.3's 800 MHz ECO: the 237 cells that it added to the routed 1.0 top (red), over the unchanged cells, SRAMs (yellow) and a tree unit's edge (blue), drawn by flow/scripts/save_eco_image.tcl](runs/keener_rfc_eco_layout.png)
 
 ## Targets and results
 
@@ -162,12 +219,14 @@ red at the level's limit at 1.25 times the workload).
 
 ## Status
 
-Releases 1.0, 1.1 and 1.2 are signed off. On release 1.0's build, `signoff
+Releases 1.0 to 1.3 are signed off, and release 1.3 carries the register
+port mend that the others lack. On release 1.0's build, `signoff
 run signoff/tree_unit.toml --release` and `signoff run
 signoff/keener_rfc.toml --release` each give SIGNOFF PASS; on release 1.1's
 build, the same two and `signoff run signoff/keener_rfc_eco.toml --release`
 do; on release 1.2's build, `signoff run signoff/tree_unit_900.toml
---release` and `signoff run signoff/keener_rfc_900.toml --release` do.
+--release` and `signoff run signoff/keener_rfc_900.toml --release` do; on
+release 1.3's build all five do.
 Nothing is in `tb/pending`, the one list of open items since release 1.2,
 and every own check passes on each build.
 
@@ -256,7 +315,7 @@ used.
 The test command that CI calls is `make ci`. It runs the model's self-test, the
 four-state reset check, the bad inputs of the IR map, flat timing, bump plan
 and M7 band scripts, `signoff run --only lock,design,bench,coverage,mutants`
-at both levels and on release 1.1's patched copy, the tree unit through placement with the placed and
+at both levels and on the 800 MHz grade's patched copy, the tree unit through placement with the placed and
 floorplan checks, and `signoff run --early` on the placed tree unit and the
 synthesized top. For the 900 MHz grade (`make ci-900`) it runs the same
 function checks at `tree_unit_900` and `keener_rfc_900` on the grade's
@@ -267,16 +326,17 @@ flat timing that need no build.
 
 `make signoff` builds both levels from the sources to GDS, each with a repair
 stage on its routed database, runs `signoff run` on the tree unit and then on
-the top (beside it, release 1.1's ECO stage on the routed top, whose
+the top (beside it, the 800 MHz grade's ECO stage on the routed top, whose
 sign-off and own checks follow), and then the own checks: the four-state reset simulation, the SLVT
 share, the scan shift simulation of every chain at both levels, the floorplan
 check of the routed top, flat timing across the hierarchy with its electrical
 checks, and the IR maps at 1.25 times the workload's power. Run it with
 `make -k` and pin `NUM_CORES` (the release used `make -k -j2 signoff
-NUM_CORES=8`, 97 minutes to the end of the own checks);
+NUM_CORES=8`, 97 minutes to the end of the own checks); `SIGNOFF_ARGS=--release`
+makes each sign-off run a release run;
 `scripts/stage_times.py` lists the wall time of each stage. `make handoff`
-then writes the views of both levels into `build/handoff/`, and release
-1.1's changed top into `build/handoff/release_1_1/`, as
+then writes the views of both levels into `build/handoff/`, and the 800 MHz
+grade's changed top into `build/handoff/release_1_3/`, as
 `doc/integration.rst` lists them, and `make keener_rfc-picture` draws the
 layout picture. Only the `signoff` command's verdict SIGNOFF PASS counts as
 signed off. A build that moves the recorded figures fails the `record` check
