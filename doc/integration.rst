@@ -387,11 +387,12 @@ PASS).
      - 78
      - no
 
-In releases 1.1 and 1.3 the ECO adds two scan flops to chain 18 (``core_clk``): the
-RLAST pin register ``u_tile_fetcher.u_read.beat_last`` ahead of
-``u_control.frame_height[6]`` and the status flag
-``u_control.rlast_error_flag`` ahead of ``u_tile_fetcher.model_address[5]``,
-so that chain 18 holds 663 flops and stays inverted from ``scan_in`` to
+In releases 1.1 and 1.3 the ECO adds two scan flops to chain 18
+(``core_clk``): the RLAST pin register ``u_tile_fetcher.u_read.beat_last``
+ahead of ``u_control.frame_height[6]`` and the status flag
+``u_control.rlast_error_flag`` ahead of ``u_tile_fetcher.model_address[5]``
+(in release 1.3 ahead of ``u_tile_fetcher.row_remaining[6]``), so that chain
+18 holds 663 flops and stays inverted from ``scan_in`` to
 ``scan_out``; the other chains are those of release 1.0. The scan shift check
 on the netlists of the release 1.1 build (top run 13) traced these lengths
 and shifted a random pattern through every chain (863 cycles at 10 ns, SCAN
