@@ -189,6 +189,23 @@ its 22 views with band and bump tables equal to release 1.x's.
 | SLVT share | 17.90% | 17.91% | 18.32% | 17.92% | `scripts/slvt_share.py` |
 | Cycles, foreground / background tile | 10,871 / 517 | 10,871 / 517 | 10,871 / 517 | 10,871 / 517 | sign-off `bench` |
 
+Open in release 1.3:
+
+- The release build was not made in one go: it moved through four commits as
+  the work landed, and its stages ran as separate make commands in `make
+  signoff`'s and `make signoff-900`'s order (the content stamps decided what
+  ran; no stage ran twice).
+- The port's state machine reads the `reg_clk` view of the core reset, which
+  asserts at once, at each edge. A reset that falls within a flop's setup
+  window of an edge can reach the state, `request` and `ack_q` flops on
+  different sides of that edge. This was so before the mend too, and no test
+  or check covers it.
+- The new test's resets fall at a fixed phase of `reg_clk` against
+  `core_clk` (the nearest 5 ps from a `core_clk` edge at 1.25 ns). The
+  `DRAIN` state's wait on the acknowledge is still not reached by any run.
+- `runs/signoff.csv` keeps releases 1.1's and 1.2's rows: both changed tops
+  passed `record` against them, and no `--record` run was made.
+
 ![Release 1.3's 800 MHz ECO: the 237 cells that it added to the routed 1.0 top (red), over the unchanged cells, SRAMs (yellow) and a tree unit's edge (blue), drawn by flow/scripts/save_eco_image.tcl](runs/keener_rfc_eco_layout.png)
 
 ## Targets and results
