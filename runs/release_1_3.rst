@@ -233,7 +233,10 @@ top +50.18 ps, the 800 MHz changed top +50.21 / +4.28 ps, the 900 MHz top
 0.506 / 0.228% and 0.561 / 0.256% at 900 MHz, top 0.873 / 1.544% at 800 MHz
 and 0.973 / 1.721% at 900 MHz, VDD / VSS). The bad inputs of the 900 MHz
 grade's checks fail as they must. ``make handoff-900`` wrote 22 views with
-the band and bump tables equal to ``signoff/frozen``.
+the band and bump tables equal to ``signoff/frozen``, and ``make handoff``
+wrote release 1.0's 22 views and the 800 MHz changed top's 11 into
+``build/handoff/release_1_3``, its bump table equal to 1.0's (exit 0 for
+both).
 
 Not done in one go: the build moved through four commits as the work landed,
 and its stages ran as separate make commands in the order that ``make

@@ -174,8 +174,9 @@ The sign-off command's `--release` runs on it give:
   `signoff/keener_rfc_900.toml`: **SIGNOFF PASS keener_rfc_900** (31,
   `record` among them).
 
-Every own check of both grades passes on it, and `make handoff-900` writes
-its 22 views with band and bump tables equal to release 1.x's.
+Every own check of both grades passes on it. `make handoff` writes the
+800 MHz top's 11 views beside release 1.0's, and `make handoff-900` the
+grade's 22, with band and bump tables equal to release 1.x's.
 
 | Figure | 1.1 (800 MHz) | 1.3, 800 MHz | 1.2 (900 MHz) | 1.3, 900 MHz | Source |
 | --- | --- | --- | --- | --- | --- |
