@@ -1,11 +1,13 @@
-# 800 MHz grade's ECO: the RLAST check and the register port's acknowledge
-# on the routed 1.0 top
+# 800 MHz grade's ECO: the RLAST check, the register port's acknowledge and
+# its view of the core reset on the routed 1.0 top
 
 # The frozen design's sources stay as they are. The patches in eco/ are
 # applied to a copy, in this order, which the ECO synthesizes and signs off.
-ECO_RTL_PATCHES = eco/rlast_error_rtl.patch eco/register_ack_rtl.patch
+ECO_RTL_PATCHES = eco/rlast_error_rtl.patch eco/register_ack_rtl.patch \
+  eco/core_reset_view_rtl.patch
 ECO_PATCHES = eco/rlast_error_bench.patch eco/rlast_error_rtl.patch \
-  eco/register_ack_rtl.patch eco/register_ack_bench.patch
+  eco/register_ack_rtl.patch eco/register_ack_bench.patch \
+  eco/core_reset_view_rtl.patch
 ECO_COPY = build/eco/source
 ECO_COPY_INPUTS = design.json $(shell $(PYTHON) -c \
   "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files'] + [d['model']]))") \
