@@ -34,3 +34,16 @@
      .reg_req     (reg_req),
      .reg_write   (reg_write),
      .reg_addr    (reg_addr),
+--- a/rtl/reg_port.sv
++++ b/rtl/reg_port.sv
+@@ -84,7 +84,9 @@
+             ack_q <= 1'b0;
+             state <= DRAIN;
+           end else begin
+-            ack_q <= core_reset_n;
++            // The registered request lags the pin by a cycle, so the pin
++            // itself keeps reg_ack from rising again after reg_req falls.
++            ack_q <= core_reset_n && reg_req;
+           end
+         end
+         default: begin
