@@ -7,8 +7,8 @@ timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. A second reading of the plan later added R12 to R14,
 the plan of release 1.1 (the RLAST check, made as an ECO on the routed
 release 1.0 top) added R15 to R19, the plan of the 900 MHz speed grade
-(release 1.2) added R20 to R24, and a fault of the register port found after
-release 1.2 added R25.
+(release 1.2) added R20 to R24, and faults of the register port found after
+releases 1.2 and 1.3 added R25 and R26.
 Each finding below was fixed in the plan, and the last column names the test
 or run that covers it. Bench runs are named by their plusargs (see the
 testbench in ``tb/``).
@@ -283,11 +283,33 @@ testbench in ``tb/``).
      - ``reg_ack`` is driven by its flop and the register reset view alone.
        In ``ACKED``, while ``reg_req`` is high, the flop follows the core
        reset view at each ``reg_clk`` edge. The interface states the
-       one-cycle window in which either outcome may occur. The RTL patch
+       window in which either outcome may occur. The RTL patch
        ``eco/register_ack_rtl.patch`` is in both grades' copies.
      - ``+test=core_reset`` with ``eco/register_ack_bench.patch``: without
        the RTL patch the run fails with 45 errors; with it every run passes
        at both grades' periods.
+   * - R26
+     - In releases 1.0 to 1.3 the register port's state machine reads the
+       ``reg_clk`` view of the core reset as data, and that view asserts
+       between edges. A core reset just before the edge at which the port
+       takes the acknowledge reaches some of its flops before the edge and
+       others after it. The port then holds ``reg_ack`` high with the core in
+       reset and never lowers it, or acknowledges a write that the reset has
+       undone.
+     - high
+     - The port reads the view through a two-flop synchronizer
+       (``u_core_reset_view``), so it changes only at ``reg_clk`` edges. The
+       interface's window grows by the synchronizer's two cycles to three.
+       In ``ACKED`` the flop rises again only while the ``reg_req`` pin is
+       high, since the registered request would let ``reg_ack`` rise a cycle
+       after ``reg_req`` falls. The RTL patch
+       ``eco/core_reset_view_rtl.patch`` is in both grades' copies.
+     - ``make reset-view``: ``+test=core_reset`` with a monitor bound into
+       the port fails with 127 changes of the view between edges without the
+       RTL patch (``make reset-view-bad-input``) and passes with it, at both
+       grades' periods. ``eco/core_reset_view_bench.patch`` moves the
+       bench's window to three cycles and sweeps the reset across the
+       acknowledging edge and the window's boundary in 10 ps steps.
 
 Cases of the RLAST check (release 1.1)
 --------------------------------------

@@ -205,7 +205,7 @@ Requests meeting resets
        request still high when the domain leaves reset is then served as a
        new access (first row)
 
-A core reset that asserts within one ``reg_clk`` cycle before the edge at
+A core reset that asserts within three ``reg_clk`` cycles before the edge at
 which ``reg_ack`` is first seen high may take either of the two ``core_rst_n``
 rows.
 

@@ -514,7 +514,12 @@ Timing is signed off at the SS corner (0.63 V, 100 C) for setup and the FF
 corner for hold, with extracted parasitics and 5% on-chip variation.
 ``reg_clk`` is asynchronous to ``core_clk``: the register port crosses by a
 four-phase handshake whose request and acknowledge each pass a two-flop
-synchronizer, with address and data held stable and qualified by them.
+synchronizer, with address and data held stable and qualified by them. The
+port reads the ``reg_clk`` view of the core reset through a two-flop
+synchronizer too (release 1.4), because that view asserts between edges and
+the port's state, request, acknowledge and read data flops must all take the
+same value of it at an edge. Every other reader of a reset synchronizer's
+output is reset by it within a cycle, so a split there is cleared.
 
 ``core_clk`` enters at the south edge of the spine. The top's clock tree
 drives each tree unit's clock pin early by that unit's own insertion delay, and

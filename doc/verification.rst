@@ -134,11 +134,15 @@ timing and are covered by sign-off and the floorplan scripts, not by the bench.
        ``eco/register_ack_bench.patch``) a write and a read of
        ``FRAME_WIDTH`` close the run, each under a core reset that falls 1.9
        to 1.1 and 0.9 to 0.1 ``reg_clk`` periods before the edge at which
-       ``reg_ack`` is seen in an undisturbed access. Each outcome is judged
-       by the interface's one-cycle window, and monitors fail a change of
-       ``reg_rdata`` while ``reg_ack`` is low and a ``reg_ack`` pulse that no
-       ``reg_clk`` edge samples.
-     - R7, R8; R25 (release 1.3)
+       ``reg_ack`` is seen in an undisturbed access. Monitors fail a change
+       of ``reg_rdata`` while ``reg_ack`` is low and a ``reg_ack`` pulse that
+       no ``reg_clk`` edge samples. From release 1.4
+       (``eco/core_reset_view_bench.patch``) the leads run from 3.9 to 0.1
+       periods, and each outcome is judged by the interface's three-cycle
+       window. Two sweeps of 21 steps, 10 ps apart, move the reset across the
+       edge at which the port takes the acknowledge and across the window's
+       far end, each a ``FRAME_WIDTH`` write and a read back.
+     - R7, R8; R25 (release 1.3); R26 (release 1.4)
    * - ``+test=reg_reset``
      - A register reset before ``reg_ack`` of a write and one while ``reg_ack``
        is high, in mid frame. The frame finishes undisturbed.
@@ -199,6 +203,17 @@ its tree unit after placement (``make ci-900``).
      - Four-state reset simulation of the RTL in Icarus Verilog
        (``tests/xcheck_tb.sv``): no control output is unknown after reset.
      - a copy of one module with a reset line removed
+   * - ``scripts/reset_view.py``
+     - Runs ``+test=core_reset`` in Verilator with a monitor
+       (``tests/reset_view_monitor.sv``) bound into ``reg_port``: the port's
+       view of the core reset must change only at ``reg_clk`` edges, at least
+       10 times, and the run must pass. The sign-off's bench may not reach
+       inside the design, and in RTL simulation every flop takes one value at
+       an edge, so no bench check at the ports can see a split read.
+       ``make reset-view`` runs it on the 800 MHz grade's copy in ``make ci``
+       and ``reset-view-900`` on the grade's copy at 1.111 ns.
+     - the copy without ``eco/core_reset_view_rtl.patch``
+       (``make reset-view-bad-input``)
    * - ``scripts/scan_shift.py``
      - Shifts a random pattern through every scan chain of a netlist in
        Verilator, measures each chain's length, and at the top checks that

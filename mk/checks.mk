@@ -28,6 +28,23 @@ function-keener_rfc_eco: eco-source
 xcheck:
 	$(PYTHON) scripts/xcheck.py
 
+# register port's view of the core reset, on the 800 MHz grade's copy and on
+# a copy without the view's synchronizer, where it must fail
+RESET_VIEW_BEFORE = build/checks/reset_view_before
+.PHONY: reset-view reset-view-bad-input
+reset-view: eco-source
+	$(PYTHON) scripts/reset_view.py --design $(ECO_COPY)/design.json --work build/checks/reset_view
+reset-view-bad-input:
+	rm -rf $(RESET_VIEW_BEFORE)/source
+	mkdir -p $(RESET_VIEW_BEFORE)/source
+	cp -r rtl tb model $(RESET_VIEW_BEFORE)/source/
+	for patch in $(filter-out eco/core_reset_view_rtl.patch,$(ECO_PATCHES)); do \
+	  patch -s -p1 --no-backup-if-mismatch -d $(RESET_VIEW_BEFORE)/source < $$patch || exit 1; done
+	$(PYTHON) eco/describe.py design.json $(RESET_VIEW_BEFORE)/source $(RESET_VIEW_BEFORE)/source/design.json
+	output=$$($(PYTHON) scripts/reset_view.py --design $(RESET_VIEW_BEFORE)/source/design.json \
+	  --work $(RESET_VIEW_BEFORE)/work); code=$$?; echo "$$output"; \
+	  test $$code -eq 1 && echo "$$output" | grep -q "^error: [0-9]* changes between reg_clk edges$$"
+
 # constraints and taps before routing
 .PHONY: early-tree_unit early-keener_rfc
 early-tree_unit: ci-tree-place
@@ -49,7 +66,7 @@ ci-tree-views: ci-tree-place
 
 # everything that CI runs
 .PHONY: ci
-ci: model-test xcheck ir-map-bad-input flat-timing-bad-input bump-plan-bad-input m7-bands-bad-input plan-bad-input function-tree_unit function-keener_rfc function-keener_rfc_eco early-tree_unit early-keener_rfc \
+ci: model-test xcheck reset-view reset-view-bad-input ir-map-bad-input flat-timing-bad-input bump-plan-bad-input m7-bands-bad-input plan-bad-input function-tree_unit function-keener_rfc function-keener_rfc_eco early-tree_unit early-keener_rfc \
   ci-900
 	@echo "ci: every check passed"
 
@@ -76,7 +93,7 @@ own-checks: $(OWN_CHECKS)
 
 # the same own checks on the 800 MHz grade's changed top
 OWN_CHECKS_ECO = own-xcheck-eco own-slvt-eco own-scan-keener_rfc_eco \
-  own-floorplan-keener_rfc_eco flat-timing-eco ir-map-keener_rfc_eco
+  own-floorplan-keener_rfc_eco flat-timing-eco ir-map-keener_rfc_eco reset-view
 .PHONY: own-checks-eco $(OWN_CHECKS_ECO)
 own-checks-eco: $(OWN_CHECKS_ECO)
 own-xcheck-eco: eco-source

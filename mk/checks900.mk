@@ -46,13 +46,19 @@ ci-900: $(CI_900)
 
 # own checks, each a target of its own so that make -k runs them all
 OWN_CHECKS_900 = own-xcheck-900 own-slvt-900 own-scan-tree_unit_900 own-scan-keener_rfc_900 \
-  own-floorplan-keener_rfc_900 flat-timing-900 ir-map-tree_unit_900 ir-map-keener_rfc_900
+  own-floorplan-keener_rfc_900 flat-timing-900 ir-map-tree_unit_900 ir-map-keener_rfc_900 \
+  reset-view-900
 .PHONY: own-checks-900 $(OWN_CHECKS_900)
 own-checks-900: $(OWN_CHECKS_900)
 
 # needs the grade's source copy (grade900-source)
 own-xcheck-900:
 	$(PYTHON) scripts/xcheck.py --design $(GRADE_DESIGN) --work build/checks/xcheck_900
+
+# needs the grade's source copy (grade900-source)
+reset-view-900:
+	$(PYTHON) scripts/reset_view.py --design $(GRADE_DESIGN) --period-ns $(GRADE_PERIOD_NS) \
+	  --work build/checks/reset_view_900
 
 # needs the grade's top (keener_rfc_900-final) and the tree unit (tree_unit-abstract)
 own-slvt-900:

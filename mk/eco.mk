@@ -7,7 +7,7 @@ ECO_RTL_PATCHES = eco/rlast_error_rtl.patch eco/register_ack_rtl.patch \
   eco/core_reset_view_rtl.patch
 ECO_PATCHES = eco/rlast_error_bench.patch eco/rlast_error_rtl.patch \
   eco/register_ack_rtl.patch eco/register_ack_bench.patch \
-  eco/core_reset_view_rtl.patch
+  eco/core_reset_view_rtl.patch eco/core_reset_view_bench.patch
 ECO_COPY = build/eco/source
 ECO_COPY_INPUTS = design.json $(shell $(PYTHON) -c \
   "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files'] + [d['model']]))") \
@@ -52,7 +52,9 @@ eco-synth: $(ECO_RESULTS)/1_2_yosys.v
 # where the cones join it.
 ECO_STAGE_SCRIPTS = flow/keener_rfc/eco_rlast.tcl flow/keener_rfc/eco_cones.py scripts/slvt_share.py
 ECO_STAGE_REGISTERS = u_tile_fetcher.u_read.beat_last u_control.rlast_error_flag u_control.read_data[5] \
-  u_reg_port.ack_q port:reg_ack
+  u_reg_port.ack_q port:reg_ack \
+  u_core_reset_view.stage1 u_core_reset_view.data_out u_reg_port.state[0] u_reg_port.state[1] \
+  u_reg_port.state[2] u_reg_port.request $(foreach bit,$(shell seq 0 31),u_reg_port.reg_rdata[$(bit)])
 ECO_STAGE_SETTINGS = ECO_PREFIX=rlast_eco ECO_HOLD_MARGIN=10
 ECO_LOGS = $(KEENER_RFC_WORK)/logs/asap7/keener_rfc/$(ECO_VARIANT)
 
