@@ -275,9 +275,12 @@ puts "eco: [llength $eco_connections] connections made, $boundaries to boundary 
 # Remove the logic that drives nothing any more
 proc eco_sweep {nets} {
   set removed {}
+  set destroyed {}
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
+    # A net can be queued by several removed cells, so skip one already gone
+    if {[dict exists $destroyed $net]} continue
     if {[llength [$net getBTerms]]} continue
     set loads 0
     set drivers {}
@@ -302,6 +305,7 @@ proc eco_sweep {nets} {
       odb::dbInst_destroy $inst
     }
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      dict set destroyed $net 1
       odb::dbNet_destroy $net
     }
   }
