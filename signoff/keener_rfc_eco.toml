@@ -4,7 +4,7 @@ design = "build/eco/source/design.json"
 patience = 3
 
 # the 800 MHz grade's top: the routed 1.0 top after the ECO of the RLAST
-# check and the register port's acknowledge
+# check, the register port's acknowledge and its core reset view
 [files]
 synth = "build/keener_rfc/results/asap7/keener_rfc/rlast/1_2_yosys.v"
 odb = "build/keener_rfc/results/asap7/keener_rfc/rlast/6_final.odb"
@@ -13,22 +13,39 @@ gds = "build/keener_rfc/results/asap7/keener_rfc/rlast/6_final.gds"
 [frozen]
 start = "build/keener_rfc/results/asap7/keener_rfc/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# placement: the cells of the 1.0 top that no longer drive anything after
-# the change, which the ECO stage sweeps: five that drove the old read data
-# bit 5 of the register port, the AND gate that gated reg_ack with the core
-# reset, and five of ack_q's old next-state logic; clock tree: the two
-# registers that the change adds (the RLAST pin register and the sticky
-# status flag), new sinks of core_clk
-except = ["_28942_", "_28943_", "_28944_", "_28945_", "_28946_",
-  "_25110_", "_24918_", "_24919_", "_24920_", "_24921_", "_24922_",
-  "u_tile_fetcher.u_read.beat_last$_DFF_P_", "u_control.rlast_error_flag$_SDFFE_PP0P_"]
-reason = "the change alters the fan-in of three core_clk registers, of one reg_clk register (ack_q) and of the reg_ack port on the routed 1.0 top, and nothing else; the cells that it removes and the registers it adds are listed under except"
+# placement: the 93 cells of the 1.0 top that no longer drive anything after
+# the change, which the ECO stage sweeps: the old read data bit 5 of the
+# control block, and the next-state, read data and acknowledge logic of the
+# register port, whose cones are copied from the changed synthesis; clock
+# tree: the four registers that the change adds (the RLAST pin register, the
+# sticky status flag and the two flops of the port's core reset view), new
+# sinks of core_clk and reg_clk
+except = ["_25110_", "_28946_", "_24922_", "_24812_", "_24814_", "_24816_",
+  "_24917_", "_28048_", "_28045_", "_28042_", "_28039_", "_28036_", "_28033_",
+  "_28030_", "_28027_", "_28024_", "_28021_", "_28018_", "_28014_", "_28011_",
+  "_28007_", "_28004_", "_28001_", "_27998_", "_27995_", "_27991_", "_27988_",
+  "_27985_", "_27981_", "_27978_", "_27974_", "_27971_", "_27968_", "_27965_",
+  "_27962_", "_27958_", "_27955_", "_27952_", "_24912_", "_28945_", "_24919_",
+  "_24921_", "_24809_", "_24810_", "_24811_", "_24813_", "_24815_", "_24915_",
+  "_24916_", "_28047_", "_28044_", "_28041_", "_28038_", "_28035_", "_28032_",
+  "_28029_", "_28026_", "_28023_", "_28020_", "_28017_", "_28013_", "_28010_",
+  "_28006_", "_28003_", "_28000_", "_27997_", "_27993_", "_27990_", "_27987_",
+  "_27984_", "_27980_", "_27977_", "_27973_", "_27970_", "_27967_", "_27964_",
+  "_27960_", "_27957_", "_27954_", "_27947_", "_24911_", "_28942_", "_28943_",
+  "_28944_", "_24918_", "_24920_", "_24914_", "_24808_", "place3134",
+  "_27943_", "_27942_", "_27941_", "_27937_",
+  "u_tile_fetcher.u_read.beat_last$_DFF_P_",
+  "u_control.rlast_error_flag$_SDFFE_PP0P_",
+  "u_core_reset_view.stage1$_DFF_P_", "u_core_reset_view.data_out$_DFF_P_"]
+reason = "the change alters the fan-in of three core_clk registers, of the register port's state, request, acknowledge and read data registers and of the reg_ack port on the routed 1.0 top, and adds four registers, and nothing else; the cells that it removes and the registers it adds are listed under except"
 
-# the ECO's own targets: a local change, with no start cell moved; the RLAST
-# check leaves five start cells with no load and the acknowledge mend six
+# the ECO's own targets: a local change, with no start cell moved. The cones
+# of the register port's 38 changed registers are copied whole from the
+# changed synthesis (385 cells with the RLAST check's), and the old logic
+# that they replace, 93 start cells, is swept.
 [[goal]]
 figure = "cells_added"
-max = 300
+max = 450
 
 [[goal]]
 figure = "cells_moved"
@@ -36,7 +53,7 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 12
+max = 93
 
 # staging SRAMs, and the tree units' own
 [[macro]]
