@@ -166,11 +166,43 @@ proc grade_upsize_clock_leaves {} {
   puts "eco: $count clock buffers made larger"
 }
 
+# Unit input fan-out: in the grade's seventh build (release 1.4) two nets
+# that each feed the input buffers of all four tree units, about 70 by
+# 60 um, were driven by a BUFx2 and read 325 and 328 ps of slew at SS after
+# the stage's last route, over the 320 ps limit. The repair judged them
+# below its margin on the wires before that route. Each buffer smaller than
+# BUFx4 that drives input buffers of two or more units is made a BUFx4 of
+# its threshold voltage.
+proc grade_upsize_unit_drivers {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[string match unit_input_buffer_* [[$iterm getInst] getName]]} {
+        incr loads
+      }
+    }
+    if {$loads < 2 || $driver eq ""} continue
+    set master [[$driver getMaster] getName]
+    if {![regexp {^BUFx(\d+)[a-z]*_ASAP7_75t_(L|R|SL)$} $master -> strength vt]} continue
+    if {$strength >= 4} continue
+    set larger BUFx4_ASAP7_75t_$vt
+    puts "eco: [$driver getName] drives $loads unit input buffers: $master to $larger"
+    replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells $larger] 0]
+    incr count
+  }
+  puts "eco: $count drivers of unit input buffers made larger"
+}
+
 # The repeaters go in at the start of the repair, once the routing is open
 # for changes (global_route -start_incremental) and the wires are extracted.
 rename repair_design grade_repair_design
 proc repair_design {args} {
   grade_upsize_clock_leaves
+  grade_upsize_unit_drivers
   grade_insert_repeaters
   rename ::repair_design ""
   rename ::grade_repair_design ::repair_design
