@@ -23,7 +23,7 @@ keener_rfc_900,bench_workload_start_ns,2749
 keener_rfc_900,cell_area_um2,3818.95
 keener_rfc_900,core_area_um2,104348
 keener_rfc_900,die_area_um2,104348
-keener_rfc_900,excepted_endpoints,1336
+keener_rfc_900,excepted_endpoints,1338
 keener_rfc_900,exceptions,22
 keener_rfc_900,hold_slack_ns,0.009773
 keener_rfc_900,max_delays_ns,11.111
@@ -40,7 +40,7 @@ keener_rfc_eco,bench_workload_start_ns,3014
 keener_rfc_eco,cell_area_um2,3840.17
 keener_rfc_eco,core_area_um2,104348
 keener_rfc_eco,die_area_um2,104348
-keener_rfc_eco,excepted_endpoints,1336
+keener_rfc_eco,excepted_endpoints,1338
 keener_rfc_eco,exceptions,22
 keener_rfc_eco,hold_slack_ns,0.005866
 keener_rfc_eco,max_delays_ns,11.25
