@@ -19,13 +19,13 @@ Views
 -----
 
 ``make handoff`` writes the views of both levels of release 1.0 into
-``build/handoff/`` (``make handoff-1.0``), and then those of release 1.3's
-800 MHz top into ``build/handoff/release_1_3/`` (``make handoff-eco``). It
+``build/handoff/`` (``make handoff-1.0``), and then those of release 1.4's
+800 MHz top into ``build/handoff/release_1_4/`` (``make handoff-eco``). It
 builds whatever is missing first, starts from an empty folder, and fails when
 any of the files below is missing or empty, or when one of the checks
 described below fails.
 
-The release 1.3 folder holds the top's files of the table below under the
+The release 1.4 folder holds the top's files of the table below under the
 same names (GDS, abstract with the M7 bands open, netlist, parasitics, the
 three timing models, both mode SDCs, the M7 band table and the bumps), written
 the same way from the changed top's final database. The tree unit's views,
@@ -387,14 +387,18 @@ PASS).
      - 78
      - no
 
-In releases 1.1 and 1.3 the ECO adds two scan flops to chain 18
-(``core_clk``): the RLAST pin register ``u_tile_fetcher.u_read.beat_last``
-ahead of ``u_control.frame_height[6]`` and the status flag
-``u_control.rlast_error_flag`` ahead of ``u_tile_fetcher.model_address[5]``
-(in release 1.3 ahead of ``u_tile_fetcher.row_remaining[6]``), so that chain
-18 holds 663 flops and stays inverted from ``scan_in`` to
-``scan_out``; the other chains are those of release 1.0. The scan shift check
-on the netlists of the release 1.1 build (top run 13) traced these lengths
+The 800 MHz grade's ECO adds two scan flops to chain 18 (``core_clk``):
+the RLAST pin register ``u_tile_fetcher.u_read.beat_last`` ahead of
+``u_control.frame_height[6]`` and the status flag
+``u_control.rlast_error_flag``, ahead of
+``u_tile_fetcher.request_address[6]`` in release 1.4, so that chain 18 holds
+663 flops. From release 1.4 it adds the two flops of the register port's
+core reset view to chain 22 (``reg_clk``): ``u_core_reset_view.stage1``
+ahead of ``u_reg_port.reg_rdata[0]`` and ``u_core_reset_view.data_out``
+ahead of ``u_reg_port.u_acknowledge_sync.data_out``, so that chain 22 holds
+80 flops. Both chains stay inverted from ``scan_in`` to ``scan_out``, since
+each adds an even number of flops, and the other chains are those of release
+1.0. The scan shift check on the netlists of top run 15 traced these lengths
 and shifted a random pattern through every chain (863 cycles at 10 ns, SCAN
 SHIFT PASS).
 
@@ -628,12 +632,14 @@ SDCs with those of ``build/handoff_900/`` and close the chip at 1.111 ns on
 ``core_clk``. Each port budget in nanoseconds is unchanged, so the logic
 outside the block gets the same time as at 800 MHz and the block keeps less.
 
-Release 1.3 mends the register port's acknowledge in both grades, as the
-interface's rows on requests meeting resets state it. Its 800 MHz top is
-release 1.0's routed top with one ECO that makes both the RLAST check of
-release 1.1 and the mend, and its 900 MHz top is a new run of the grade from
-the mended copy. Pins, outline, M7 bands and bumps are unchanged, so each
-replaces the views of release 1.1 or 1.2 as they are.
+Release 1.4 carries the register port's mends in both grades: the
+acknowledge of release 1.3, and a two-flop synchronizer on the port's view of
+the core reset, which widens the interface's window on a core reset before
+``reg_ack`` to three ``reg_clk`` cycles. Its 800 MHz top is release 1.0's
+routed top with one ECO that makes the RLAST check of release 1.1 and both
+mends, and its 900 MHz top is a new run of the grade from the mended copy.
+Pins, outline, M7 bands and bumps are unchanged, so each replaces the views
+of releases 1.1 to 1.3 as they are.
 
 What was not checked
 --------------------

@@ -85,7 +85,7 @@ define handoff_sdc
 endef
 
 # make handoff writes the views of release 1.0 (handoff-1.0) and, in a
-# folder of their own, those of the changed top of release 1.3 (handoff-eco).
+# folder of their own, those of the changed top of release 1.4 (handoff-eco).
 .PHONY: handoff
 handoff: handoff-eco
 
@@ -125,11 +125,11 @@ handoff-1.0: tree_unit-abstract keener_rfc-abstract
 	  test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
 
-# Release 1.3 at 800 MHz: the changed top's views beside 1.0's, in a folder of their own
+# Release 1.4 at 800 MHz: the changed top's views beside 1.0's, in a folder of their own
 # under the same names, with its own M7 bands and bumps. The tree unit's views,
 # the bump sources and the power plan are those of 1.0, since the ECO changes
 # no pin, strap or tree unit.
-HANDOFF_ECO = $(HANDOFF)/release_1_3
+HANDOFF_ECO = $(HANDOFF)/release_1_4
 HANDOFF_ECO_FILES = keener_rfc.gds keener_rfc.lef keener_rfc.v keener_rfc.spef \
   $(foreach corner,$(HANDOFF_CORNERS),keener_rfc_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),keener_rfc_$(mode).sdc) keener_rfc_m7_bands.csv keener_rfc_bumps.csv
@@ -150,8 +150,8 @@ handoff-eco: handoff-1.0 keener_rfc_eco-abstract
 	  --out $(HANDOFF_ECO)/keener_rfc_bumps.csv
 	cmp $(HANDOFF)/keener_rfc_bumps.csv $(HANDOFF_ECO)/keener_rfc_bumps.csv
 	@cd $(HANDOFF_ECO) && for file in $(HANDOFF_ECO_FILES); do \
-	  test -s $$file || { echo "handoff: release_1_3/$$file is missing or empty"; exit 1; }; done
-	@echo "handoff: $(words $(HANDOFF_ECO_FILES)) files of release 1.3 in $(HANDOFF_ECO)"
+	  test -s $$file || { echo "handoff: release_1_4/$$file is missing or empty"; exit 1; }; done
+	@echo "handoff: $(words $(HANDOFF_ECO_FILES)) files of release 1.4 in $(HANDOFF_ECO)"
 
 # An abstract that obstructs all of M7 must fail the band check, and the same
 # abstract with the bands cut out must pass.

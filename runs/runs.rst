@@ -260,6 +260,21 @@ tree unit views are estimates.
      - 0 router, 0 in sign-off
      - 3,840.6
      - ``release_1_3.rst``
+   * - 15
+     - release 1.4 at 800 MHz: the ECO stage of ``a1e1cd6`` (RLAST check,
+       acknowledge mend and the port's core reset view) on release 1.0's
+       top; 393 cells added, 93 removed, 622 nets rerouted in the stage. Run
+       on release 1.3's build (trial) and on the ``84bc41e`` build, with the
+       same DEF and netlist; sign-off on the trial build: SIGNOFF FAIL on
+       ``record`` alone (``excepted_endpoints`` 1,338, recorded 1,336),
+       then SIGNOFF2
+     - +50.2 (flat +50.21)
+     - 0
+     - +5.8 (flat +4.24)
+     - n/a
+     - 0 router, 0 in sign-off
+     - 3,845.3
+     - ``release_1_4.rst``
    * - 900-1
      - 900 MHz grade, trials to global route and first build
        (stopped at global route, GRT-0116)
@@ -315,3 +330,27 @@ tree unit views are estimates.
      - 0 in sign-off
      - 3,774.3
      - ``release_1_3.rst``
+   * - 900-7
+     - release 1.4 at 900 MHz, first build: new run from the copy with the
+       core reset view (``84bc41e``), release 1.2's flow; sign-off with
+       ``--release``: SIGNOFF FAIL, ``electrical`` (328.3 ps of slew at a
+       unit input buffer fed by a BUFx2) and ``record``
+       (``excepted_endpoints``)
+     - +47.2
+     - 0
+     - +10.26
+     - 0
+     - 0 in sign-off
+     - 3,813.4
+     - ``release_1_4.rst``
+   * - 900-8
+     - run 900-7's routed top with the repair stage of ``b5fc505`` (drivers
+       of unit input buffers made BUFx4), in a working build; sign-off:
+       SIGNOFF PASS, 31 checks
+     - +64.1 (flat +32.80)
+     - 0
+     - +9.81 (flat +7.06)
+     - 0
+     - 0 in sign-off
+     - 3,814.6
+     - ``release_1_4.rst``

@@ -130,7 +130,7 @@ Open in release 1.2:
   `flow/scripts/post_cts.tcl` (the 1.x script may not change), and
   `scripts/clock_crossings.tcl` repeats 7 lines of `scripts/flat_timing.tcl`.
 
-![Routed 900 MHz top of release 1.3 (run 900-6 on its release build), laid out as release 1.2's: the tree units (blue), the staging SRAMs (yellow, the lower ones mirrored), logic cells (green) and release 1.0's pins (red), drawn by flow/scripts/save_image.tcl](runs/keener_rfc_900_layout.png)
+![Routed 900 MHz top of release 1.4 (run 900-8, working build), laid out as release 1.2's: the tree units (blue), the staging SRAMs (yellow, the lower ones mirrored), logic cells (green) and release 1.0's pins (red), drawn by flow/scripts/save_image.tcl](runs/keener_rfc_900_layout.png)
 
 ## Release 1.3 (register port mend)
 
@@ -190,24 +190,101 @@ grade's 22, with band and bump tables equal to release 1.x's.
 | SLVT share | 17.90% | 17.91% | 18.32% | 17.92% | `scripts/slvt_share.py` |
 | Cycles, foreground / background tile | 10,871 / 517 | 10,871 / 517 | 10,871 / 517 | 10,871 / 517 | sign-off `bench` |
 
-Open in release 1.3:
+Open in release 1.3 (release 1.4 mends the port's read of the core reset,
+R26):
 
 - The release build was not made in one go: it moved through four commits as
   the work landed, and its stages ran as separate make commands in `make
   signoff`'s and `make signoff-900`'s order (the content stamps decided what
   ran; no stage ran twice).
-- The port's state machine reads the `reg_clk` view of the core reset, which
-  asserts at once, at each edge. A reset that falls within a flop's setup
-  window of an edge can reach the state, `request` and `ack_q` flops on
-  different sides of that edge. This was so before the mend too, and no test
-  or check covers it.
-- The new test's resets fall at a fixed phase of `reg_clk` against
-  `core_clk` (the nearest 5 ps from a `core_clk` edge at 1.25 ns). The
-  `DRAIN` state's wait on the acknowledge is still not reached by any run.
-- `runs/signoff.csv` keeps releases 1.1's and 1.2's rows: both changed tops
-  passed `record` against them, and no `--record` run was made.
 
-![Release 1.3's 800 MHz ECO: the 237 cells that it added to the routed 1.0 top (red), over the unchanged cells, SRAMs (yellow) and a tree unit's edge (blue), drawn by flow/scripts/save_eco_image.tcl](runs/keener_rfc_eco_layout.png)
+## Release 1.4 (register port's core reset view)
+
+Release 1.4's sources are those of the last commit. It mends a second
+fault of the register port in both speed grades: the state machine read the `reg_clk` view of the
+core reset, which asserts between edges, as data, so a core reset just
+before the edge at which the port took the acknowledge could reach its
+state, request, acknowledge and read data flops on different sides of that
+edge. The port then held `reg_ack` high and hung, or acknowledged a write
+that the reset had undone (design review row R26). Releases 1.0 to 1.3 have
+the fault. Release 1.4 carries the mend, with release 1.3's:
+
+- `eco/core_reset_view_rtl.patch` puts a two-flop synchronizer
+  (`u_core_reset_view`) between the reset synchronizer and the port, so the
+  port's view changes only at `reg_clk` edges. The interface's window, in
+  which a core reset before `reg_ack` may take either outcome, grows from one
+  `reg_clk` cycle to three. In `ACKED` the acknowledge flop rises again only
+  while the `reg_req` pin is high, because the later view let `reg_ack` rise
+  a cycle after `reg_req` fell. An access with no reset now ends a cycle
+  earlier, since `reg_ack` falls at the first edge at which `reg_req` is low.
+- `make reset-view` runs `+test=core_reset` with a monitor bound into the
+  port, and fails when the view changes between edges: 127 times on the copy
+  without the synchronizer (`make reset-view-bad-input`), none with it.
+  `eco/core_reset_view_bench.patch` moves the bench to the three-cycle
+  window and sweeps the reset across the acknowledging edge and the window's
+  far end in 10 ps steps.
+- 800 MHz: the ECO stage on the routed 1.0 top also copies the cones of the
+  port's 38 changed registers and adds the synchronizer's two flops (level
+  `keener_rfc_eco`, top run 15). Its views go to `build/handoff/release_1_4/`.
+- 900 MHz: the grade's top is a new run from its mended copy, with release
+  1.2's flow and one addition to its repair stage: each buffer smaller than
+  BUFx4 that drives the input buffers of two or more tree units is made a
+  BUFx4 first (level `keener_rfc_900`, runs 900-7 and 900-8).
+
+Release 1.4 is not signed off yet: its release build, one `make signoff` and
+one `make signoff-900` on clean checkouts of one commit, each in a build
+folder of its own, has not been made. What has run (`runs/release_1_4.rst`):
+
+- A clean checkout of `84bc41e` with both grades' makes in one build
+  folder (`--release`): SIGNOFF PASS at `tree_unit` (29 checks) and
+  `tree_unit_900` (30). Release 1.0's top failed `record` on power (see
+  below), run 900-7 failed `electrical` (two unit input buffers fed by a
+  BUFx2 at 328 and 325 ps of slew, limit 320) and `record`, and the
+  makes were stopped after the ECO stage (top run 15).
+- Top run 15, byte for byte that build's ECO top, on a trial build at
+  `71a4726`: **SIGNOFF PASS keener_rfc_eco** (31 checks, `frozen`, `equiv`,
+  `goals` and `record` among them), without `--release`. Its own checks
+  pass: SLVT share, scan shift, the floorplan check, flat timing
+  (+50.21 / +4.24 ps), the IR map and XCHECK.
+- Run 900-8, run 900-7's routed top with the repair stage of `b5fc505`, in a
+  working build at `71a4726`: **SIGNOFF PASS keener_rfc_900** (31 checks,
+  `record` among them), without `--release`, and every own check of the
+  grade passes.
+- `make ci` on a clean clone with an empty HOME: passed at `84bc41e`.
+
+Two things learned on the way. The two grades' builds must not share a build
+folder: the tops' `power` check takes each tree unit at the power of the
+last sign-off run of a level whose top is `tree_unit`, and `tree_unit_900`
+is one too, so in a shared folder release 1.0's top was priced with the
+900 MHz unit (129.86 mW against 118.45) and failed `record`. And the
+recorded `excepted_endpoints` of both changed tops moved from 1,336 to
+1,338 with the synchronizer, which the sign-off runs above recorded
+(`runs/signoff.csv`).
+
+Open in release 1.4:
+
+- The release build (above).
+- The bench's resets fall at a fixed phase of `reg_clk` against `core_clk`,
+  and the `DRAIN` state's wait on the acknowledge is not reached by any run
+  (its `else` branch is one of the four uncovered branches).
+- `runs/signoff.csv` keeps releases 1.1's and 1.2's rows apart from the two
+  `excepted_endpoints` figures.
+
+| Figure | 1.3, 800 MHz | 1.4, 800 MHz (run 15) | 1.3, 900 MHz | 1.4, 900 MHz (run 900-8) | Source |
+| --- | --- | --- | --- | --- | --- |
+| Cells added, removed, moved by the ECO | 237, 11, 0 | 393, 93, 0 | | | sign-off `goals` |
+| Setup slack, SS | +50.2 ps; flat +50.21 ps | +50.2 ps; flat +50.21 ps | +48.4 ps; flat +27.51 ps | +64.1 ps; flat +32.80 ps | sign-off, `scripts/flat_timing.py` |
+| Hold slack, FF | +5.9 ps; flat +4.28 ps | +5.8 ps; flat +4.24 ps | +7.1 ps; flat +4.14 ps | +9.8 ps; flat +7.06 ps | sign-off, `scripts/flat_timing.py` |
+| Clock slew, TT | 26.4 ps | 26.4 ps | 34.3 ps | 45.8 ps | sign-off `clocks` |
+| Power at the workload | 118.46 mW | 118.46 mW | 132.02 mW | 132.11 mW | sign-off `power` |
+| Static drop at the workload, VDD / VSS | 0.763% / 1.313% | 0.763% / 1.313% | 0.850% / 1.463% | 0.850% / 1.463% | sign-off `ir` |
+| Top cells synthesized | 23,136 | 23,110 | 22,610 | 23,053 | sign-off `size` |
+| Top cell area | 3,840.61 um2 | 3,845.34 um2 | 3,774.31 um2 | 3,814.60 um2 | sign-off `placement` |
+| SLVT share | 17.91% | 17.88% | 17.92% | 18.06% | `scripts/slvt_share.py` |
+| Cycles, foreground / background tile | 10,871 / 517 | 10,871 / 517 | 10,871 / 517 | 10,871 / 517 | sign-off `bench` |
+
+![Top run 15, release 1.4's 800 MHz ECO: the 393 cells that it added to the routed 1.0 top (red), over the unchanged cells, SRAMs (yellow) and a tree unit's edge (blue), drawn by flow/scripts/save_eco_image.tcl](runs/keener_rfc_eco_layout.png)
+
 
 ## Targets and results
 
@@ -237,8 +314,10 @@ red at the level's limit at 1.25 times the workload).
 
 ## Status
 
-Releases 1.0 to 1.3 are signed off, and release 1.3 carries the register
-port mend that the others lack. On release 1.0's build, `signoff
+Releases 1.0 to 1.3 are signed off. Release 1.3 carries the first register
+port mend (R25), and the others neither. Release 1.4 carries both (R25 and
+R26), and every level of it has passed sign-off, but not yet in its release
+build (see "Release 1.4"). On release 1.0's build, `signoff
 run signoff/tree_unit.toml --release` and `signoff run
 signoff/keener_rfc.toml --release` each give SIGNOFF PASS; on release 1.1's
 build, the same two and `signoff run signoff/keener_rfc_eco.toml --release`
@@ -246,7 +325,8 @@ do; on release 1.2's build, `signoff run signoff/tree_unit_900.toml
 --release` and `signoff run signoff/keener_rfc_900.toml --release` do; on
 release 1.3's build all five do.
 Nothing is in `tb/pending`, the one list of open items since release 1.2,
-and every own check passes on each build.
+and every own check passes on each release build and on the builds of
+release 1.4's runs 15 and 900-8.
 
 Closed:
 - Specification, review table (R1 to R14, each with its covering test or
@@ -331,7 +411,9 @@ Verilog, KLayout and Python 3.11. Only the ASAP7 platform in `$FLOW_HOME` is
 used.
 
 The test command that CI calls is `make ci`. It runs the model's self-test, the
-four-state reset check, the bad inputs of the IR map, flat timing, bump plan
+four-state reset check, the register port's core reset view check on the
+800 MHz grade's patched copy and on the copy without its synchronizer (which
+must fail), the bad inputs of the IR map, flat timing, bump plan
 and M7 band scripts, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels and on the 800 MHz grade's patched copy, the tree unit through placement with the placed and
 floorplan checks, and `signoff run --early` on the placed tree unit and the
@@ -345,16 +427,20 @@ flat timing that need no build.
 `make signoff` builds both levels from the sources to GDS, each with a repair
 stage on its routed database, runs `signoff run` on the tree unit and then on
 the top (beside it, the 800 MHz grade's ECO stage on the routed top, whose
-sign-off and own checks follow), and then the own checks: the four-state reset simulation, the SLVT
+sign-off and own checks follow), and then the own checks: the four-state reset simulation, the register
+port's core reset view, the SLVT
 share, the scan shift simulation of every chain at both levels, the floorplan
 check of the routed top, flat timing across the hierarchy with its electrical
 checks, and the IR maps at 1.25 times the workload's power. Run it with
 `make -k` and pin `NUM_CORES` (the release used `make -k -j2 signoff
 NUM_CORES=8`, 97 minutes to the end of the own checks); `SIGNOFF_ARGS=--release`
-makes each sign-off run a release run;
+makes each sign-off run a release run. Run `make signoff` and `make
+signoff-900` in build folders of their own (two checkouts of one commit):
+a top's `power` check prices its tree units from the last sign-off run of a
+level whose top is `tree_unit`, and both grades have one;
 `scripts/stage_times.py` lists the wall time of each stage. `make handoff`
 then writes the views of both levels into `build/handoff/`, and the 800 MHz
-grade's changed top into `build/handoff/release_1_3/`, as
+grade's changed top into `build/handoff/release_1_4/`, as
 `doc/integration.rst` lists them, and `make keener_rfc-picture` draws the
 layout picture. Only the `signoff` command's verdict SIGNOFF PASS counts as
 signed off. A build that moves the recorded figures fails the `record` check
