@@ -53,9 +53,9 @@ transfers, in order.
        rises with no request and a ``reg_rdata`` that a write changes.
    * - ``keener_rfc_tb``
      - Clocks, resets, the tests, and the checks of the handshake outputs in
-       each reset. From release 1.3 its check that ``reg_ack`` never rises in
-       a core reset passes a rise at an edge before the reset fell, as the
-       interface's window allows. At the end of every frame it checks ``STATUS`` and
+       each reset. From release 1.4 its check that ``reg_ack`` never rises in
+       a core reset passes a rise while ``core_rst_n`` was high at one of the
+       three edges before, as the interface's window allows. At the end of every frame it checks ``STATUS`` and
        ``TILE_COUNT``, and it waits 200 cycles after the last test to see that
        no beat is left.
 

@@ -231,6 +231,8 @@ the fault. Release 1.4 carries the mend, with release 1.3's:
   BUFx4 that drives the input buffers of two or more tree units is made a
   BUFx4 first (level `keener_rfc_900`, runs 900-7 and 900-8).
 
+Every ECO script and patch is in the build; the new layouts left none out.
+
 Release 1.4 is not signed off yet: its release build, one `make signoff` and
 one `make signoff-900` on clean checkouts of one commit, each in a build
 folder of its own, has not been made. What has run (`runs/release_1_4.rst`):
