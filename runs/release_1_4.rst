@@ -33,7 +33,7 @@ synchronizer in ``reg_clk``, between ``u_core_reset_in_reg`` and the port,
 so the port's view changes only at ``reg_clk`` edges. The view is two cycles
 later, so the interface's window, in which a core reset before ``reg_ack``
 may take either outcome, grows from one ``reg_clk`` cycle to three. An
-access with no reset is unchanged (at most 12 cycles).
+access with no reset still takes at most 12 cycles.
 
 The later view exposed a fault of release 1.3's ``ACKED`` state: ``ack_q``
 followed the view while the registered request was high, and that register
@@ -41,7 +41,11 @@ lags the pin by a cycle. In the locked test of a core reset inside a
 ``START`` handshake, the view rose in the cycle after ``reg_req`` fell and
 ``reg_ack`` rose with no request (``error at 11017.370 ns: reg_ack rose with
 no request``). ``ack_q`` now rises again only while the ``reg_req`` pin is
-high.
+high. In an access with no reset it therefore falls at the first edge at
+which ``reg_req`` is low, a cycle sooner than before, and the bench's
+workload now starts 50 ns earlier (2964 ns against 3014 ns at 1.25 ns,
+2699 ns against 2749 ns at 1.111 ns), within the 2% of the recorded
+figures.
 
 No other reader of a reset synchronizer's output keeps a decision that the
 reset does not clear. The tree units and the top's logic take the core reset
@@ -114,7 +118,7 @@ A trial of the stage on release 1.3's build (same inputs, 8 threads) gave the
 now at most 450 cells added and 93 removed. The new flops go on chain 22
 (``reg_clk``), each ahead of a ``reg_clk`` chain flop 1.1 um away.
 
-From the stage's log on the release build::
+From the stage's log on the ``84bc41e`` build::
 
   eco_cones: 8201 register inputs and output ports proved unchanged by ABC cec
   eco_cones: added registers and ports: 4 u_control.rlast_error_flag$_SDFFE_PP0P_ u_core_reset_view.data_out$_DFF_P_ u_core_reset_view.stage1$_DFF_P_ u_tile_fetcher.u_read.beat_last$_DFF_P_
