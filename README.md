@@ -252,7 +252,8 @@ folder of its own, has not been made. What has run (`runs/release_1_4.rst`):
   working build at `71a4726`: **SIGNOFF PASS keener_rfc_900** (31 checks,
   `record` among them), without `--release`, and every own check of the
   grade passes.
-- `make ci` on a clean clone with an empty HOME: passed at `84bc41e`.
+- `make ci` on a clean clone with an empty HOME: passed at `84bc41e` and
+  at `e9b9dd5` (12 min).
 
 Two things learned on the way. The two grades' builds must not share a build
 folder: the tops' `power` check takes each tree unit at the power of the
