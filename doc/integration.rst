@@ -396,9 +396,9 @@ the RLAST pin register ``u_tile_fetcher.u_read.beat_last`` ahead of
 core reset view to chain 22 (``reg_clk``): ``u_core_reset_view.stage1``
 ahead of ``u_reg_port.reg_rdata[0]`` and ``u_core_reset_view.data_out``
 ahead of ``u_reg_port.u_acknowledge_sync.data_out``, so that chain 22 holds
-80 flops. Both chains stay inverted from ``scan_in`` to ``scan_out``, since
-each adds an even number of flops, and the other chains are those of release
-1.0. The scan shift check on the netlists of top run 15 traced these lengths
+80 flops. Each chain keeps its inversion from ``scan_in`` to ``scan_out``
+(chain 18 inverted, chain 22 not), since each adds an even number of flops,
+and the other chains are those of release 1.0. The scan shift check on the netlists of top run 15 traced these lengths
 and shifted a random pattern through every chain (863 cycles at 10 ns, SCAN
 SHIFT PASS).
 
