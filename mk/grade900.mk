@@ -220,4 +220,4 @@ handoff-900: tree_unit-abstract keener_rfc_900-final
 	cmp signoff/frozen/keener_rfc_m7_bands.csv $(HANDOFF_900)/keener_rfc_m7_bands.csv
 	@cd $(HANDOFF_900) && for file in $(HANDOFF_900_FILES); do \
 	  test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
-	@echo "handoff: $(words $(HANDOFF_900_FILES)) files of release 1.3 in $(HANDOFF_900)"
+	@echo "handoff: $(words $(HANDOFF_900_FILES)) files of the 900 MHz grade in $(HANDOFF_900)"
