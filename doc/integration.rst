@@ -398,9 +398,9 @@ ahead of ``u_reg_port.reg_rdata[0]`` and ``u_core_reset_view.data_out``
 ahead of ``u_reg_port.u_acknowledge_sync.data_out``, so that chain 22 holds
 80 flops. Each chain keeps its inversion from ``scan_in`` to ``scan_out``
 (chain 18 inverted, chain 22 not), since each adds an even number of flops,
-and the other chains are those of release 1.0. The scan shift check on the netlists of top run 15 traced these lengths
-and shifted a random pattern through every chain (863 cycles at 10 ns, SCAN
-SHIFT PASS).
+and the other chains are those of release 1.0. The scan shift check on the
+netlists of release 1.4's build traced these lengths and shifted a random
+pattern through every chain (863 cycles at 10 ns, SCAN SHIFT PASS).
 
 The six reset synchronizer flops are the only flops on no chain. To shift,
 hold ``scan_en``, ``test_mode``, ``core_rst_n`` and ``reg_rst_n`` at 1, and run

@@ -4,9 +4,10 @@ Release 1.4
 Release 1.4 gives the register port a synchronized view of the core reset
 (design review row R26) in both speed grades. This record gives the fault,
 the mend and its test, the layout runs that carry it (top run 15 at
-800 MHz, runs 900-7 and 900-8 at 900 MHz) and their sign-off runs. The
-release build, one ``make signoff`` and one ``make signoff-900`` on clean
-checkouts of one commit, has not been made yet.
+800 MHz, runs 900-7 and 900-8 at 900 MHz), their sign-off runs, and the
+release build of ``01b8f2c``: one ``make signoff`` and one ``make
+signoff-900`` on clean checkouts of that commit, with SIGNOFF PASS at every
+level in ``--release`` runs.
 
 The fault
 ---------
@@ -237,7 +238,7 @@ top): 63 drivers, 61 of them BUFx2 and two BUFx3, were made BUFx4.
    * - Synthesized cells, cell area
      - 22,610, 3,774.31 um2
      - 23,053, 3,813.41 um2
-     - 23,053, 3,814.60 um2
+     - 23,053, 3,814.64 um2
 
 Run 900-8's sign-off (``signoff run signoff/keener_rfc_900.toml`` at
 ``71a4726``, in the working build, without ``--release``): SIGNOFF PASS
@@ -280,8 +281,71 @@ Release 1.0's top and the ECO's top of this build are byte for byte those of
 release 1.3's build and of the trial (equal SHA-1 of their DEFs and
 netlists), so the trial build's sign-off of run 15 stands for it.
 
-Not done: the release build. It needs one ``make signoff`` and one ``make
-signoff-900``, each on a clean checkout of the same commit in a build folder
-of its own, and their ``--release`` runs. Run 15's sign-off and own checks
-ran on a build that moved through commits (the trial), and run 900-8's on a
-working build that took copies of the ``84bc41e`` build's stages.
+The release build below replaces it.
+
+Release build
+~~~~~~~~~~~~~
+
+Two clean clones of ``01b8f2c``, each with an empty build folder of its own
+under ``/var/cache``, pinned at 8 threads a stage, started at 02:09 on
+2026-12-25:
+
+- ``make -k -j2 signoff NUM_CORES=8 SIGNOFF_ARGS=--release`` ended with exit
+  0 at 04:52 (2 h 43 min): tree unit, release 1.0's top (run 11's recipe),
+  the ECO stage (top run 15), the three levels' sign-off runs and the own
+  checks of releases 1.0 and 1.4.
+- ``make -k -j1 signoff-900 NUM_CORES=8 SIGNOFF_900_ARGS=--release`` ended
+  with exit 0 at 04:33 (2 h 24 min): tree unit, the grade's top (run 900-7's
+  recipe) with the repair stage of ``b5fc505`` (run 900-8), both levels'
+  sign-off runs, the grade's own checks and its bad inputs.
+
+.. list-table:: ``--release`` runs of the release build
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+   * - ``tree_unit``
+     - SIGNOFF PASS tree_unit, 29 passed; setup +241.9 ps, hold +11.8 ps,
+       24.97 mW
+   * - ``keener_rfc`` (release 1.0's top)
+     - SIGNOFF PASS keener_rfc, 30 passed; setup +50.2 ps, hold +5.6 ps,
+       118.45 mW
+   * - ``keener_rfc_eco`` (top run 15)
+     - SIGNOFF PASS keener_rfc_eco, 31 passed; setup +50.2 ps, hold +5.8 ps,
+       118.46 mW; ``goals``: 393 added, 93 removed, 0 moved; ``frozen``:
+       909 nets rerouted; ``excepted_endpoints`` 1,338
+   * - ``tree_unit_900``
+     - SIGNOFF PASS tree_unit_900, 30 passed; setup +102.9 ps, hold
+       +11.8 ps, 27.82 mW
+   * - ``keener_rfc_900`` (run 900-8)
+     - SIGNOFF PASS keener_rfc_900, 31 passed; setup +64.1 ps, hold
+       +9.81 ps, 132.11 mW, clock slew 45.8 ps at TT, drop 0.850 / 1.463%
+       (VDD / VSS); ``excepted_endpoints`` 1,338
+
+The ECO stage's log gives the same cones, 393 cells added, 93 removed and
+622 nets rerouted as above, and every figure of its top's sign-off and own
+checks equals run 15's on the trial build. The grade's repair stage ended
+at +57.87 / +9.81 ps with no slew violator, and the grade top's final DEF
+and netlist are byte for byte run 900-8's (equal SHA-1; the SPEFs differ
+only in their date line).
+
+Own checks, all PASS: XCHECK on both copies; SLVT share 17.89% (1.0),
+17.88% (800 MHz), 18.06% (900 MHz); scan shift of every chain at each level
+(chains 18 and 22 of the ECO top: 663 and 80 flops, 863 cycles); the
+floorplan check of each top; flat timing (release 1.0's top +50.18 /
++4.00 ps, the ECO top +50.21 / +4.24 ps, the 900 MHz top +32.80 / +7.06 ps,
+setup at SS and hold at FF); the IR maps at 1.25 times the workload (tree
+unit 0.506 / 0.228% and 0.561 / 0.256% at 900 MHz, top 0.873 / 1.544% at
+800 MHz, for release 1.0's top and the ECO top, and 0.973 / 1.721% at
+900 MHz, VDD / VSS); the core reset view check (259 changes of the view,
+none between ``reg_clk`` edges, at 1.25 and 1.111 ns). The bad inputs of the
+900 MHz grade's checks fail as they must.
+
+Hand-off, after the sign-off, in the same two clones: ``make handoff``
+wrote release 1.0's views and the 11 files of the 800 MHz top into
+``build/handoff/release_1_4/``, its bump table equal to release 1.0's;
+``make handoff-900`` wrote the grade's 22 files into ``build/handoff_900/``,
+with band and bump tables equal to ``signoff/frozen`` byte for byte. Both
+ended with exit 0 at 05:01. ``make handoff-900`` at ``01b8f2c`` closes with
+"22 files of release 1.3", a message left from release 1.3; the next commit
+makes it name the grade and changes nothing else in the build.

@@ -267,7 +267,9 @@ tree unit views are estimates.
        on release 1.3's build (trial) and on the ``84bc41e`` build, with the
        same DEF and netlist; sign-off on the trial build: SIGNOFF FAIL on
        ``record`` alone (``excepted_endpoints`` 1,338, recorded 1,336),
-       then SIGNOFF2
+       then, with the figure recorded, SIGNOFF PASS, 31 checks. In the
+       release build of ``01b8f2c``: the same cells and figures, SIGNOFF
+       PASS with ``--release``, 31 checks
      - +50.2 (flat +50.21)
      - 0
      - +5.8 (flat +4.24)
@@ -346,7 +348,8 @@ tree unit views are estimates.
    * - 900-8
      - run 900-7's routed top with the repair stage of ``b5fc505`` (drivers
        of unit input buffers made BUFx4), in a working build; sign-off:
-       SIGNOFF PASS, 31 checks
+       SIGNOFF PASS, 31 checks. In the release build of ``01b8f2c``: the
+       same DEF and netlist, SIGNOFF PASS with ``--release``, 31 checks
      - +64.1 (flat +32.80)
      - 0
      - +9.81 (flat +7.06)

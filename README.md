@@ -130,7 +130,7 @@ Open in release 1.2:
   `flow/scripts/post_cts.tcl` (the 1.x script may not change), and
   `scripts/clock_crossings.tcl` repeats 7 lines of `scripts/flat_timing.tcl`.
 
-![Routed 900 MHz top of release 1.4 (run 900-8, working build), laid out as release 1.2's: the tree units (blue), the staging SRAMs (yellow, the lower ones mirrored), logic cells (green) and release 1.0's pins (red), drawn by flow/scripts/save_image.tcl](runs/keener_rfc_900_layout.png)
+![Routed 900 MHz top of release 1.4 (run 900-8, the release build's top), laid out as release 1.2's: the tree units (blue), the staging SRAMs (yellow, the lower ones mirrored), logic cells (green) and release 1.0's pins (red), drawn by flow/scripts/save_image.tcl](runs/keener_rfc_900_layout.png)
 
 ## Release 1.3 (register port mend)
 
@@ -200,8 +200,9 @@ R26):
 
 ## Release 1.4 (register port's core reset view)
 
-Release 1.4's sources are those of the last commit. It mends a second
-fault of the register port in both speed grades: the state machine read the `reg_clk` view of the
+Release 1.4 is commit `01b8f2c` (later commits change documents, run
+records and one make message). It mends a second fault of the register
+port in both speed grades: the state machine read the `reg_clk` view of the
 core reset, which asserts between edges, as data, so a core reset just
 before the edge at which the port took the acknowledge could reach its
 state, request, acknowledge and read data flops on different sides of that
@@ -229,62 +230,68 @@ the fault. Release 1.4 carries the mend, with release 1.3's:
 - 900 MHz: the grade's top is a new run from its mended copy, with release
   1.2's flow and one addition to its repair stage: each buffer smaller than
   BUFx4 that drives the input buffers of two or more tree units is made a
-  BUFx4 first (level `keener_rfc_900`, runs 900-7 and 900-8).
+  BUFx4 first (level `keener_rfc_900`, run 900-8). Its views go to
+  `build/handoff_900/`.
 
-Every ECO script and patch is in the build; the new layouts left none out.
+Every ECO script and patch runs in the build at `01b8f2c`; the new layouts
+left none out.
 
-Release 1.4 is not signed off yet: its release build, one `make signoff` and
-one `make signoff-900` on clean checkouts of one commit, each in a build
-folder of its own, has not been made. What has run (`runs/release_1_4.rst`):
+Release 1.4 is signed off on its release build (`runs/release_1_4.rst`):
+two clean checkouts of `01b8f2c`, each with an empty build folder of its own,
+at 8 threads a stage. In one, `make -k -j2 signoff NUM_CORES=8
+SIGNOFF_ARGS=--release` ended with exit 0 in 2 h 43 min; in the other,
+started at the same time, `make -k -j1 signoff-900 NUM_CORES=8
+SIGNOFF_900_ARGS=--release` ended with exit 0 in 2 h 24 min. Their
+sign-off runs, each a `--release` run, give:
 
-- A clean checkout of `84bc41e` with both grades' makes in one build
-  folder (`--release`): SIGNOFF PASS at `tree_unit` (29 checks) and
-  `tree_unit_900` (30). Release 1.0's top failed `record` on power (see
-  below), run 900-7 failed `electrical` (two unit input buffers fed by a
-  BUFx2 at 328 and 325 ps of slew, limit 320) and `record`, and the
-  makes were stopped after the ECO stage (top run 15).
-- Top run 15, byte for byte that build's ECO top, on a trial build at
-  `71a4726`: **SIGNOFF PASS keener_rfc_eco** (31 checks, `frozen`, `equiv`,
-  `goals` and `record` among them), without `--release`. Its own checks
-  pass: SLVT share, scan shift, the floorplan check, flat timing
-  (+50.21 / +4.24 ps), the IR map and XCHECK.
-- Run 900-8, run 900-7's routed top with the repair stage of `b5fc505`, in a
-  working build at `71a4726`: **SIGNOFF PASS keener_rfc_900** (31 checks,
-  `record` among them), without `--release`, and every own check of the
-  grade passes.
-- `make ci` on a clean clone with an empty HOME: passed at `84bc41e` and
-  at `e9b9dd5` (12 min).
+- `signoff/tree_unit.toml`: **SIGNOFF PASS tree_unit** (29 checks), and
+  `signoff/keener_rfc.toml`: **SIGNOFF PASS keener_rfc** (30), release 1.0's
+  levels on this build;
+- `signoff/keener_rfc_eco.toml`: **SIGNOFF PASS keener_rfc_eco** (31,
+  `frozen`, `equiv`, `goals` and `record` among them);
+- `signoff/tree_unit_900.toml`: **SIGNOFF PASS tree_unit_900** (30), and
+  `signoff/keener_rfc_900.toml`: **SIGNOFF PASS keener_rfc_900** (31,
+  `record` among them).
 
-Two things learned on the way. The two grades' builds must not share a build
-folder: the tops' `power` check takes each tree unit at the power of the
-last sign-off run of a level whose top is `tree_unit`, and `tree_unit_900`
-is one too, so in a shared folder release 1.0's top was priced with the
-900 MHz unit (129.86 mW against 118.45) and failed `record`. And the
-recorded `excepted_endpoints` of both changed tops moved from 1,336 to
-1,338 with the synchronizer, which the sign-off runs above recorded
-(`runs/signoff.csv`).
+Every own check of both grades passes on it, the core reset view check among
+them (259 changes of the view, none between `reg_clk` edges, at 1.25 and
+1.111 ns). `make handoff` writes the 800 MHz top's 11 views beside release
+1.0's, and `make handoff-900` the grade's 22, with band and bump tables equal
+to release 1.x's. The 900 MHz top's DEF and netlist are byte for byte those of
+run 900-8, and each figure of the 800 MHz ECO top in the table below equals
+run 15's on its trial build.
+
+The two grades' builds must not share a build folder: the tops' `power`
+check takes each tree unit at the power of the last sign-off run of a level
+whose top is `tree_unit`, and `tree_unit_900` is one too, so in a shared
+folder an earlier build priced release 1.0's top with the 900 MHz unit
+(129.86 mW against 118.45) and failed `record`.
 
 Open in release 1.4:
 
-- The release build (above).
 - The bench's resets fall at a fixed phase of `reg_clk` against `core_clk`,
   and the `DRAIN` state's wait on the acknowledge is not reached by any run
   (its `else` branch is one of the four uncovered branches).
 - `runs/signoff.csv` keeps releases 1.1's and 1.2's rows apart from the two
   `excepted_endpoints` figures.
 
-| Figure | 1.3, 800 MHz | 1.4, 800 MHz (run 15) | 1.3, 900 MHz | 1.4, 900 MHz (run 900-8) | Source |
+| Figure | 1.3, 800 MHz | 1.4, 800 MHz | 1.3, 900 MHz | 1.4, 900 MHz | Source |
 | --- | --- | --- | --- | --- | --- |
-| Cells added, removed, moved by the ECO | 237, 11, 0 | 393, 93, 0 | | | sign-off `goals` |
+| Cells added, removed, moved by the ECO | 237, 11, 0 | 393, 93, 0 (goals: at most 450, 93, 0) | | | sign-off `goals` |
 | Setup slack, SS | +50.2 ps; flat +50.21 ps | +50.2 ps; flat +50.21 ps | +48.4 ps; flat +27.51 ps | +64.1 ps; flat +32.80 ps | sign-off, `scripts/flat_timing.py` |
 | Hold slack, FF | +5.9 ps; flat +4.28 ps | +5.8 ps; flat +4.24 ps | +7.1 ps; flat +4.14 ps | +9.8 ps; flat +7.06 ps | sign-off, `scripts/flat_timing.py` |
 | Clock slew, TT | 26.4 ps | 26.4 ps | 34.3 ps | 45.8 ps | sign-off `clocks` |
 | Power at the workload | 118.46 mW | 118.46 mW | 132.02 mW | 132.11 mW | sign-off `power` |
 | Static drop at the workload, VDD / VSS | 0.763% / 1.313% | 0.763% / 1.313% | 0.850% / 1.463% | 0.850% / 1.463% | sign-off `ir` |
+| Static drop at 1.25 times the workload, VDD / VSS | 0.873% / 1.544% | 0.873% / 1.544% | 0.973% / 1.721% | 0.973% / 1.721% | `scripts/ir_map.py` |
 | Top cells synthesized | 23,136 | 23,110 | 22,610 | 23,053 | sign-off `size` |
-| Top cell area | 3,840.61 um2 | 3,845.34 um2 | 3,774.31 um2 | 3,814.60 um2 | sign-off `placement` |
+| Top cell area | 3,840.61 um2 | 3,845.34 um2 | 3,774.31 um2 | 3,814.64 um2 | sign-off `placement` |
 | SLVT share | 17.91% | 17.88% | 17.92% | 18.06% | `scripts/slvt_share.py` |
+| Scan chains 18 and 22 | 663 and 78 flops | 663 and 80 flops | | | `scripts/scan_shift.py` |
 | Cycles, foreground / background tile | 10,871 / 517 | 10,871 / 517 | 10,871 / 517 | 10,871 / 517 | sign-off `bench` |
+
+The 1.4 columns are the release build's; the 1.3 columns are release 1.3's
+build.
 
 ![Top run 15, release 1.4's 800 MHz ECO: the 393 cells that it added to the routed 1.0 top (red), over the unchanged cells, SRAMs (yellow) and a tree unit's edge (blue), drawn by flow/scripts/save_eco_image.tcl](runs/keener_rfc_eco_layout.png)
 
@@ -317,19 +324,16 @@ red at the level's limit at 1.25 times the workload).
 
 ## Status
 
-Releases 1.0 to 1.3 are signed off. Release 1.3 carries the first register
-port mend (R25), and the others neither. Release 1.4 carries both (R25 and
-R26), and every level of it has passed sign-off, but not yet in its release
-build (see "Release 1.4"). On release 1.0's build, `signoff
-run signoff/tree_unit.toml --release` and `signoff run
-signoff/keener_rfc.toml --release` each give SIGNOFF PASS; on release 1.1's
-build, the same two and `signoff run signoff/keener_rfc_eco.toml --release`
-do; on release 1.2's build, `signoff run signoff/tree_unit_900.toml
---release` and `signoff run signoff/keener_rfc_900.toml --release` do; on
-release 1.3's build all five do.
-Nothing is in `tb/pending`, the one list of open items since release 1.2,
-and every own check passes on each release build and on the builds of
-release 1.4's runs 15 and 900-8.
+Releases 1.0 to 1.4 are signed off. Release 1.4 carries both register port
+mends (R25 and R26), release 1.3 the first (R25), and releases 1.0 to 1.2
+neither. On release 1.0's build, `signoff run signoff/tree_unit.toml
+--release` and `signoff run signoff/keener_rfc.toml --release` each give
+SIGNOFF PASS; on release 1.1's build, the same two and `signoff run
+signoff/keener_rfc_eco.toml --release` do; on release 1.2's build, `signoff
+run signoff/tree_unit_900.toml --release` and `signoff run
+signoff/keener_rfc_900.toml --release` do; on the release builds of 1.3 and
+1.4 all five do. Nothing is in `tb/pending`, the one list of open items
+since release 1.2, and every own check passes on each release build.
 
 Closed:
 - Specification, review table (R1 to R14, each with its covering test or
@@ -435,9 +439,9 @@ port's core reset view, the SLVT
 share, the scan shift simulation of every chain at both levels, the floorplan
 check of the routed top, flat timing across the hierarchy with its electrical
 checks, and the IR maps at 1.25 times the workload's power. Run it with
-`make -k` and pin `NUM_CORES` (the release used `make -k -j2 signoff
-NUM_CORES=8`, 97 minutes to the end of the own checks); `SIGNOFF_ARGS=--release`
-makes each sign-off run a release run. Run `make signoff` and `make
+`make -k` and pin `NUM_CORES` (release 1.4's build used `make -k -j2
+signoff NUM_CORES=8`, 2 h 43 min to the end of the own checks);
+`SIGNOFF_ARGS=--release` makes each sign-off run a release run. Run `make signoff` and `make
 signoff-900` in build folders of their own (two checkouts of one commit):
 a top's `power` check prices its tree units from the last sign-off run of a
 level whose top is `tree_unit`, and both grades have one;
