@@ -45,6 +45,32 @@ reset-view-bad-input:
 	  --work $(RESET_VIEW_BEFORE)/work); code=$$?; echo "$$output"; \
 	  test $$code -eq 1 && echo "$$output" | grep -q "^error: [0-9]* changes between reg_clk edges$$"
 
+# the bench against faults: each patch in tests/cases breaks one line of
+# the RTL in a copy of the 800 MHz grade's sources, and the named run of the
+# sign-off command's bench check must fail on it. The bad input is the
+# unbroken copy's report from function-keener_rfc_eco, where the check must
+# fail.
+BENCH_FAULTS = fault_pixel_ready fault_request_reset
+BENCH_FAULT_RUN_fault_pixel_ready = test=workload
+BENCH_FAULT_RUN_fault_request_reset = test=reg_reset
+.PHONY: bench-faults bench-faults-bad-input $(addprefix bench-,$(BENCH_FAULTS))
+bench-faults: $(addprefix bench-,$(BENCH_FAULTS))
+$(addprefix bench-,$(BENCH_FAULTS)): bench-%: tests/cases/%.patch
+	rm -rf build/faults/$*
+	mkdir -p build/faults/$*/source
+	cp -r rtl tb model build/faults/$*/source/
+	for patch in $(ECO_PATCHES) tests/cases/$*.patch; do \
+	  patch -s -p1 --no-backup-if-mismatch -d build/faults/$*/source < $$patch || exit 1; done
+	$(PYTHON) eco/describe.py design.json build/faults/$*/source build/faults/$*/source/design.json
+	-signoff run tests/cases/bench_fault.toml -D copy=build/faults/$*/source --only bench \
+	  -j $(NUM_CORES) --out build/faults/$*/signoff
+	$(PYTHON) scripts/bench_fault.py --report build/faults/$*/signoff/report.json \
+	  --run $(BENCH_FAULT_RUN_$*) --fault $*
+bench-faults-bad-input: function-keener_rfc_eco
+	output=$$($(PYTHON) scripts/bench_fault.py --report $(SIGNOFF_OUT)/keener_rfc_eco/report.json \
+	  --run test=workload --fault "no fault"); code=$$?; echo "$$output"; \
+	  test $$code -eq 1 && echo "$$output" | grep -q "^error: test=workload passed with no fault$$"
+
 # constraints and taps before routing
 .PHONY: early-tree_unit early-keener_rfc
 early-tree_unit: ci-tree-place
@@ -66,7 +92,7 @@ ci-tree-views: ci-tree-place
 
 # everything that CI runs
 .PHONY: ci
-ci: model-test xcheck reset-view reset-view-bad-input ir-map-bad-input flat-timing-bad-input bump-plan-bad-input m7-bands-bad-input plan-bad-input function-tree_unit function-keener_rfc function-keener_rfc_eco early-tree_unit early-keener_rfc \
+ci: model-test xcheck reset-view reset-view-bad-input bench-faults bench-faults-bad-input ir-map-bad-input flat-timing-bad-input bump-plan-bad-input m7-bands-bad-input plan-bad-input function-tree_unit function-keener_rfc function-keener_rfc_eco early-tree_unit early-keener_rfc \
   ci-900
 	@echo "ci: every check passed"
 

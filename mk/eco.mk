@@ -7,7 +7,8 @@ ECO_RTL_PATCHES = eco/rlast_error_rtl.patch eco/register_ack_rtl.patch \
   eco/core_reset_view_rtl.patch
 ECO_PATCHES = eco/rlast_error_bench.patch eco/rlast_error_rtl.patch \
   eco/register_ack_rtl.patch eco/register_ack_bench.patch \
-  eco/core_reset_view_rtl.patch eco/core_reset_view_bench.patch
+  eco/core_reset_view_rtl.patch eco/core_reset_view_bench.patch \
+  eco/tile_budget_bench.patch eco/register_reset_bench.patch
 ECO_COPY = build/eco/source
 ECO_COPY_INPUTS = design.json $(shell $(PYTHON) -c \
   "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files'] + [d['model']]))") \
