@@ -86,13 +86,16 @@ timing and are covered by sign-off and the floorplan scripts, not by the bench.
        the stream never stalled. It checks that the next window is fetched
        during the first tile and prints ``FIGURE tile_cycles`` (budget
        11,000) and the power window ``workload_start_ns`` to
-       ``workload_end_ns``.
+       ``workload_end_ns``. In both grades' copies
+       (``eco/tile_budget_bench.patch``) the run fails when the tile takes
+       more than the budget.
      - R3
    * - ``+test=background``
      - Eight background tiles at a latency of 100 cycles, printing
-       ``FIGURE background_tile_cycles`` (budget 600). Then 16 tiles whose own
-       foreground lies in one or two words, the first word in a different
-       place in each tile, rows 28 to 31 included.
+       ``FIGURE background_tile_cycles`` (budget 600), and in both grades'
+       copies (``eco/tile_budget_bench.patch``) failing over the budget. Then
+       16 tiles whose own foreground lies in one or two words, the first word
+       in a different place in each tile, rows 28 to 31 included.
      - R4
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Random frames with partial tiles on both edges and random trees with
@@ -145,7 +148,13 @@ timing and are covered by sign-off and the floorplan scripts, not by the bench.
      - R7, R8; R25 (release 1.3); R26 (release 1.4)
    * - ``+test=reg_reset``
      - A register reset before ``reg_ack`` of a write and one while ``reg_ack``
-       is high, in mid frame. The frame finishes undisturbed.
+       is high, in mid frame. The frame finishes undisturbed. In both grades'
+       copies (``eco/register_reset_bench.patch``) a third reset follows the
+       edge that registers ``reg_req`` of a write, with ``reg_req`` low when
+       the domain leaves reset; ``reg_ack`` must then stay low for 16
+       ``reg_clk`` cycles, longer than an access takes. In the first two the
+       next request rises before the port leaves reset, so they cannot show
+       an abandoned access served again.
      - R8
    * - ``+test=registers``
      - Reset values, read-back through the field masks, writes to read-only and
@@ -214,6 +223,21 @@ its tree unit after placement (``make ci-900``).
        and ``reset-view-900`` on the grade's copy at 1.111 ns.
      - the copy without ``eco/core_reset_view_rtl.patch``
        (``make reset-view-bad-input``)
+   * - ``scripts/bench_fault.py``
+     - Reads the sign-off command's bench report of a copy of the 800 MHz
+       grade's sources with one RTL line broken, and passes only if the named
+       run failed. ``make bench-faults`` runs it in ``make ci`` (not in ``make
+       signoff``) on the faults
+       in ``tests/cases/fault_*.patch``, each with ``signoff run
+       tests/cases/bench_fault.toml --only bench``:
+       ``fault_pixel_ready.patch`` (a two-walker tree unit's ``pixel_ready``
+       falls while a pixel waits; ``+test=workload`` must fail) and
+       ``fault_request_reset.patch`` (the register reset no longer clears the
+       port's registered ``reg_req``; ``+test=reg_reset`` must fail). The
+       900 MHz grade's copy, whose bench and these two files are the same, is
+       not run with the faults.
+     - the unbroken copy's report from ``make function-keener_rfc_eco``
+       (``make bench-faults-bad-input``)
    * - ``scripts/scan_shift.py``
      - Shifts a random pattern through every scan chain of a netlist in
        Verilator, measures each chain's length, and at the top checks that

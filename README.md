@@ -420,7 +420,10 @@ used.
 The test command that CI calls is `make ci`. It runs the model's self-test, the
 four-state reset check, the register port's core reset view check on the
 800 MHz grade's patched copy and on the copy without its synchronizer (which
-must fail), the bad inputs of the IR map, flat timing, bump plan
+must fail), the bench fault check (`make bench-faults`: two one-line RTL
+faults in copies of that grade's sources, each of which a named run of the
+sign-off command's bench check must fail, and the unbroken copy's report,
+on which the check must fail), the bad inputs of the IR map, flat timing, bump plan
 and M7 band scripts, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels and on the 800 MHz grade's patched copy, the tree unit through placement with the placed and
 floorplan checks, and `signoff run --early` on the placed tree unit and the
