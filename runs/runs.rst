@@ -269,7 +269,9 @@ tree unit views are estimates.
        ``record`` alone (``excepted_endpoints`` 1,338, recorded 1,336),
        then, with the figure recorded, SIGNOFF PASS, 31 checks. In the
        release build of ``01b8f2c``: the same cells and figures, SIGNOFF
-       PASS with ``--release``, 31 checks
+       PASS with ``--release``, 31 checks. In the build of ``12fd554``, whose
+       bench has two more tests: the same, SIGNOFF PASS with ``--release``
+       (``release_1_4_bench_tests.rst``)
      - +50.2 (flat +50.21)
      - 0
      - +5.8 (flat +4.24)
@@ -349,7 +351,10 @@ tree unit views are estimates.
      - run 900-7's routed top with the repair stage of ``b5fc505`` (drivers
        of unit input buffers made BUFx4), in a working build; sign-off:
        SIGNOFF PASS, 31 checks. In the release build of ``01b8f2c``: the
-       same DEF and netlist, SIGNOFF PASS with ``--release``, 31 checks
+       same DEF and netlist, SIGNOFF PASS with ``--release``, 31 checks. In
+       the build of ``12fd554``, whose bench has two more tests: the same
+       figures, SIGNOFF PASS with ``--release``
+       (``release_1_4_bench_tests.rst``)
      - +64.1 (flat +32.80)
      - 0
      - +9.81 (flat +7.06)

@@ -201,7 +201,8 @@ R26):
 ## Release 1.4 (register port's core reset view)
 
 Release 1.4 is commit `01b8f2c` (later commits change documents, run
-records and one make message). It mends a second fault of the register
+records and one make message, and add two tests to both grades' bench; see
+"Bench tests after release 1.4"). It mends a second fault of the register
 port in both speed grades: the state machine read the `reg_clk` view of the
 core reset, which asserts between edges, as data, so a core reset just
 before the edge at which the port took the acknowledge could reach its
@@ -267,8 +268,29 @@ whose top is `tree_unit`, and `tree_unit_900` is one too, so in a shared
 folder an earlier build priced release 1.0's top with the 900 MHz unit
 (129.86 mW against 118.45) and failed `record`.
 
+Bench tests after release 1.4: `12fd554` adds two tests to the bench of
+both grades' copies; the RTL is unchanged
+(`runs/release_1_4_bench_tests.rst`). `eco/tile_budget_bench.patch` fails
+the workload and background runs over the plan's tile budgets of 11,000 and
+600 cycles: a two-walker tree unit whose `pixel_ready` falls while a pixel
+waits takes 11,891 cycles and fails it. `eco/register_reset_bench.patch`
+adds a register reset after the edge that registers `reg_req`, with
+`reg_req` low at release, after which `reg_ack` must stay low: a register
+port whose registered `reg_req` the reset does not clear fails it. `make
+bench-faults` in `make ci` applies each of these one-line faults to a copy
+and requires its run to fail. On a build of `12fd554` from empty build
+folders (`make -k -j2 signoff` and `make -k -j1 signoff-900`, both with
+`--release`, exit 0), all five levels give SIGNOFF PASS with release 1.4's
+recorded figures, and every own check passes.
+
 Open in release 1.4:
 
+- Release 1.0's levels (`tree_unit`, `keener_rfc`) run the bench in `tb/`,
+  the specification's locked file, which has neither test: `make ci`'s
+  function checks of those two levels pass with either fault. A full
+  sign-off of `keener_rfc` fails `goals` on the tile budget fault; nothing
+  at those levels sees the register port fault. The faults are run on the
+  800 MHz grade's copy only.
 - The bench's resets fall at a fixed phase of `reg_clk` against `core_clk`,
   and the `DRAIN` state's wait on the acknowledge is not reached by any run
   (its `else` branch is one of the four uncovered branches).
@@ -332,7 +354,8 @@ SIGNOFF PASS; on release 1.1's build, the same two and `signoff run
 signoff/keener_rfc_eco.toml --release` do; on release 1.2's build, `signoff
 run signoff/tree_unit_900.toml --release` and `signoff run
 signoff/keener_rfc_900.toml --release` do; on the release builds of 1.3 and
-1.4 all five do. Nothing is in `tb/pending`, the one list of open items
+1.4 all five do, and all five do again on the build of `12fd554`, which
+adds two bench tests. Nothing is in `tb/pending`, the one list of open items
 since release 1.2, and every own check passes on each release build.
 
 Closed:
